@@ -1,0 +1,156 @@
+===================
+coreg: interface
+===================
+
+This is what the engine shows at its ports and registers. It is written to
+verify from: every rule that a test needs is here, with the outcome where two
+requests can meet on one address or resource. The arithmetic and the
+sequencing behind it are in the specification (``doc/specification.rst``).
+
+Ports
+=====
+
+================= ===== ====== ========= ==================================================
+Port              Width Dir    Clock     Use
+================= ===== ====== ========= ==================================================
+core_clk          1     in               datapath clock, 12.0 ns
+cfg_clk           1     in               register clock, 24.0 ns, rises with core_clk
+core_rst_n        1     in     async     core domain reset, active low, 4 cycles at least
+cfg_rst_n         1     in     async     register domain reset, active low, 4 cycles at least
+s_axis_tdata      32    in     core_clk  input sample, imaginary part 31:16, real part 15:0
+s_axis_tvalid     1     in     core_clk  AXI4-Stream valid
+s_axis_tready     1     out    core_clk  AXI4-Stream ready
+s_axis_tlast      1     in     core_clk  last sample of a line (bin 255)
+s_axis_tuser      1     in     core_clk  first sample of a tile
+m_axis_tdata      32    out    core_clk  output sample, same format
+m_axis_tvalid     1     out    core_clk  AXI4-Stream valid
+m_axis_tready     1     in     core_clk  AXI4-Stream ready
+m_axis_tlast      1     out    core_clk  bin 255 of every output line
+m_axis_tuser      1     out    core_clk  bin 0 of line 0 of every output tile
+s_axil_awaddr     16    in     cfg_clk   byte address, bits 1:0 ignored
+s_axil_awvalid    1     in     cfg_clk
+s_axil_awready    1     out    cfg_clk
+s_axil_wdata      32    in     cfg_clk
+s_axil_wstrb      4     in     cfg_clk   byte strobes, honored everywhere
+s_axil_wvalid     1     in     cfg_clk
+s_axil_wready     1     out    cfg_clk
+s_axil_bresp      2     out    cfg_clk   OKAY (0) or SLVERR (2)
+s_axil_bvalid     1     out    cfg_clk
+s_axil_bready     1     in     cfg_clk
+s_axil_araddr     16    in     cfg_clk
+s_axil_arvalid    1     in     cfg_clk
+s_axil_arready    1     out    cfg_clk
+s_axil_rdata      32    out    cfg_clk
+s_axil_rresp      2     out    cfg_clk   OKAY (0) or SLVERR (2)
+s_axil_rvalid     1     out    cfg_clk
+s_axil_rready     1     in     cfg_clk
+scan_en           1     in     both      shift enable, 0 in func
+scan_mode         1     in     both      scan mode, 0 in func
+scan_in           8     in     both      chain inputs
+scan_out          8     out    both      chain outputs
+================= ===== ====== ========= ==================================================
+
+Both streams follow AXI4-Stream: a transfer happens at a rising edge of
+core_clk where valid and ready are both high. The engine never withdraws
+m_axis_tvalid or changes m_axis_tdata before the transfer, and expects the
+same of the source on s_axis. The AXI4-Lite slave takes one write and one
+read at a time. AWADDR and WDATA may arrive in either order or together.
+
+Registers
+=========
+
+Byte addresses, 32-bit words. Reserved bits read 0. An address that is not
+listed answers SLVERR, reads 0 and changes nothing.
+
+======= ============ ====== ======== =====================================================
+Offset  Name         Access Reset    Fields
+======= ============ ====== ======== =====================================================
+0x0000  ID           RO     see text 31:16 0x4352, 15:8 version 0x01, 7:0 TAPS
+0x0004  STATUS       RO     0x1      0 IDLE, 1 BURST, 2 PENDING, 3 CORE_RESET
+0x0008  STICKY       W1C    0x0      0 DERAMP_SAT, 1 RERAMP_SAT, 2 CLAMP, 3 FRAMING,
+                                     4 DISCARD
+0x000C  COMMIT       RW1S   0x0      0 COMMIT: write 1 to commit the set, reads PENDING
+0x0010  TILE_LINES   RW     16       10:0 N, lines per tile; a value below 16 is stored
+                                     as 16
+0x0014  TILE_CTRL    RW     0x0      3:0 LAG (L), 8 LAST (the tile ends the burst)
+0x0020  SEED_K0_LO   RW     0x0      31:0 of K seed 0 (value at bin 0)
+0x0024  SEED_K0_HI   RW     0x0      7:0 are bits 39:32 of K seed 0
+0x0028  SEED_K1_LO   RW     0x0      K first difference, then alike up to 0x003C
+0x0040  SEED_T0_LO   RW     0x0      T seeds 0 to 3 at 0x0040 to 0x005C
+0x0060  SEED_D0_LO   RW     0x0      D seeds 0 to 3 at 0x0060 to 0x007C
+0x1000  PHASOR       table  kept     512 words, word i at 0x1000 + 4i
+0x2000  COEF0        table  kept     512 words of u_coef0
+0x3000  COEF1        table  kept     512 words of u_coef1
+======= ============ ====== ======== =====================================================
+
+Seed i of polynomial P (K, T, D for P = 0, 1, 2; i = 0 to 3) has its low
+word at 0x0020 + 0x20 P + 8 i and its high byte at the next word. The
+scales are in the specification (Arithmetic). TILE_LINES, TILE_CTRL and the
+seeds form the tile set, the register set of the next tile.
+
+STATUS bits:
+
+* IDLE: no burst in progress, no sample in flight and the FIFO empty. The
+  tables can be accessed only while IDLE is 1.
+* BURST: a burst is in progress (from its first tile start to the end of its
+  flush).
+* PENDING: a set is committed and not yet taken.
+* CORE_RESET: the core domain is in reset.
+
+STICKY bits are set by the events named in the specification and cleared by
+writing 1, by a core reset and by a cfg reset.
+
+Outcomes where requests meet
+============================
+
+============================================= ===========================================
+Case                                          Outcome
+============================================= ===========================================
+Write and read to one address presented in    The write is performed first, and the read
+the same cycle                                returns the written value.
+A write to the tile set while PENDING is 1    SLVERR, the register is unchanged. Wait for
+                                              PENDING to clear before writing the next set.
+A write of 1 to COMMIT while PENDING is 1     OKAY, no effect (the set stays committed
+                                              once).
+A table access (read or write) while IDLE is  SLVERR, reads 0, the table is unchanged.
+0, or while the core is in reset
+A table access outstanding when the core      SLVERR, never performed, also after the core
+enters reset                                  reset ends.
+A table access in the first cycle after a     Performed as usual, once the core has left
+core reset ends                               reset (CORE_RESET reads 0).
+A tile start (tuser) while a table access     The tile start waits until the access has
+is in progress                                finished.
+A tile start before its set is committed      s_axis_tready stays low until COMMIT is
+                                              written, then the tile starts. No sample is
+                                              lost.
+A committed tile with a smaller lag than the  L_prev - L_new flush periods with
+previous tile of the burst                    s_axis_tready low, then the tile starts.
+A sticky event and a W1C of the same bit      The bit stays set.
+A core reset alone, mid-tile                  Both streams abort. s_axis_tready is low
+                                              during the reset, then samples are accepted
+                                              and discarded until one has tuser. The
+                                              commit must be written again.
+A cfg reset alone, mid-tile                   The registers take their reset values, the
+                                              tile in progress completes unchanged, and
+                                              the tables are kept. The next tile waits
+                                              for a new commit.
+An access in the first cycle after a cfg      Served normally.
+reset ends
+============================================= ===========================================
+
+Table words
+===========
+
+* PHASOR word i: cos in 15:0 and sin in 31:16 of 2 pi i / 2048, Q1.15.
+* COEF0 word p (p < 256): taps 0 and 1 of row p in 11:0 and 27:16; word
+  256 + p: taps 2 and 3. COEF1 alike for taps 4 to 7. Coefficients are Q1.10.
+
+Firmware sequence
+=================
+
+1. After reset, with IDLE at 1, write the three tables.
+2. Write the first tile's set and write COMMIT.
+3. Start the input stream. For every further tile, wait until PENDING reads
+   0, write the tile's set and write COMMIT, before the tile's first sample
+   is due.
+4. Mark the burst's last tile with LAST. After its flush, IDLE reads 1 again.

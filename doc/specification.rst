@@ -1,0 +1,512 @@
+=====================================
+coreg: azimuth coregistration engine
+=====================================
+
+The coreg engine aligns each slave burst of a TOPS acquisition to the master
+grid in azimuth. It sits between the SLC focusing block and the interferogram
+block of the onboard InSAR processor. Samples arrive as tiles of 256 range
+bins, line after line. The engine removes the steering-induced Doppler phase
+(deramp), resamples every range bin in azimuth with a six-tap kernel, and
+puts the phase ramp back at the resampled position (reramp). One complex
+sample enters and one leaves per core_clk cycle, and every 256-sample line is
+followed by a gap of at least 16 cycles, so a line takes 272 cycles.
+
+The block is implemented flat in sky130hd at 83.3 MHz, with seven
+sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 38,000 cells. The ports
+and registers are given in the interface description (``doc/interface.rst``).
+This document is the reference for the RTL, the reference model in
+``model/`` and the testbench.
+
+Normal operation
+================
+
+Firmware loads the phasor and coefficient tables while the engine is idle.
+For each tile it writes a register set (the tile's line count N, the lag L,
+the last-tile flag and the seeds of three range polynomials) and sets the
+commit bit. When the first sample of a tile is presented (``s_axis_tuser``
+high), the engine copies the committed set, clears the commit bit, and
+starts accepting the tile. Firmware can then write the set of the next tile.
+
+Each input line w of a tile is deramped and written into the line buffer,
+which holds the last eight lines. At the same time, and at the same range bin,
+the engine reads the seven other lines and produces one sample of output line
+m = w - L of the tile on the read side. The read side keeps its own copy of
+the register set, so the last L lines of tile T are produced while the first
+L lines of tile T+1 are written. After the last tile of a burst the engine
+runs L flush line periods with ``s_axis_tready`` low to produce the remaining
+lines, then returns to idle.
+
+A worked example: with TAPS = 6, L = 5, N = 16 and an offset d near 0.3
+lines, output line 0 of a tile is produced while input line 5 is written,
+and output line 15 while input line 4 of the next tile is written (or during
+the fifth flush period, for the last tile).
+
+Units
+=====
+
+================== ================= =========================================================
+Unit               Module            Job
+================== ================= =========================================================
+Stream ingest      coreg_ingest      s_axis handshake, framing, line gap, flush periods,
+                                     output credit, line and tile sequencing for both sides,
+                                     sticky status
+Phase and offset   coreg_phase_gen   forward-difference evaluation of k, t_ref and d for the
+generator                            write and read sides, deramp and reramp phases, kernel
+                                     row, rotator select and tap validity
+Phasor lookup      coreg_phasor      phasor macro, quadrant unfolding for both ports
+Deramp             coreg_deramp      multiply by the conjugate phasor, rounding, saturation
+Line buffer        coreg_line_buffer four macros, one write and seven reads per cycle
+Rotator            coreg_rotator     selects TAPS lines out of TAPS + 1 and zeroes invalid taps
+Coefficient store  coreg_coef_store  two macros, one kernel row per 1/256-line phase
+Kernel             coreg_kernel      TAPS complex-by-real products and their sum
+Reramp             coreg_reramp      multiply by the phasor at the resampled position
+Output             coreg_output      rounding, saturation, output FIFO, m_axis
+Table port         coreg_table_port  core end of the table access bridge
+Register file      coreg_regs        AXI4-Lite slave, register sets, status, table bridge
+================== ================= =========================================================
+
+The SRAM macros, clock gates and reset synchronizers sit behind the wrappers
+coreg_sram_512x32, coreg_clock_gate and coreg_reset_sync. The kernel length
+is the package parameter ``TAPS`` (4 to 8, even). The line buffer holds
+TAPS + 2 lines in (TAPS + 2) / 2 macros, and TAPS + 1 of them are read.
+The first synthesis set TAPS to 6 (see the runs table).
+
+Sequencing
+==========
+
+Line periods
+------------
+
+The engine counts line periods: every input line and every flush line is one
+period, and a period is 256 beats followed by a gap of 16 cycles. A beat is
+one accepted input sample, or one internal step of a flush period. The
+period counter g, modulo TAPS + 2, names the line-buffer slot that the
+period writes (slot g mod 8 at TAPS = 6). During period g the read side reads
+the other seven slots, which hold periods g - 7 to g - 1.
+
+The gap starts after the beat of bin 255 and lasts exactly 16 cycles when the
+input is ready. ``s_axis_tready`` is low in the gap. The accumulators of the
+polynomial evaluators are reseeded at bin 0 of every line, when its first
+sample is accepted, so a longer gap (a stalled input) never changes a result.
+
+Tile start and commit
+---------------------
+
+After reset, after the last line of a tile and after a burst's flush, the
+engine expects a tile start. In that state:
+
+* A sample without ``s_axis_tuser`` is accepted and discarded, and the
+  sticky DISCARD bit is set. This is how the engine resynchronizes after a
+  core reset in the middle of a tile.
+* A sample with ``s_axis_tuser`` is held (``s_axis_tready`` low) until a
+  register set is committed. The engine then copies the set into its write
+  context and clears the commit bit.
+* If the new tile continues a burst and its lag is smaller than that of the
+  previous tile, the engine first runs L_prev - L_new flush periods. Without
+  them the read side would owe two lines in one period (the last line of the
+  old tile and line 0 of the new one).
+* The sample is then accepted as bin 0 of line 0.
+
+A table access in progress holds the engine in the tile-start state for the
+cycles that it takes, so a table write never meets a running datapath.
+
+Read side
+---------
+
+At the start of each period the read side chooses what to produce:
+
+* the next line m + 1 of its current tile, if m < N_r - 1;
+* otherwise line 0 of the tile that the write side is writing, if this period
+  is input line L of that tile (the read side then copies that tile's set
+  from the write context, in the gap before the line);
+* otherwise nothing, and the period's beats produce no output.
+
+Output lines with m < 0 are therefore never produced. When the lag grows from
+one tile to the next, the read side idles for the difference. The last L
+lines of the last tile are produced in the flush periods.
+
+Burst end
+---------
+
+A tile whose set has the LAST bit ends the burst. After its last input line
+the engine runs L flush periods and returns to the tile-start state of a new
+burst. The line buffer is not cleared: the tap validity rule below keeps
+every old line out of the new burst's output.
+
+Lockstep and output credit
+--------------------------
+
+Both sides advance on the same beats, so a stall on either stream stops both.
+A beat that produces an output sample needs a credit: the count of samples in
+flight between the beat and the FIFO plus the samples in the FIFO must stay
+below the FIFO depth of 16. With m_axis_tready high the credit never runs
+out and the engine sustains 256 samples in 272 cycles. A full FIFO lowers
+``s_axis_tready``, and stops flush beats, until the output drains.
+
+Framing checks
+--------------
+
+The engine counts bins and lines itself. A sample whose ``s_axis_tlast``
+disagrees with bin 255, or a ``s_axis_tuser`` outside a tile start, sets the
+sticky FRAMING bit and is otherwise ignored. On the output, ``m_axis_tlast``
+marks bin 255 of every line and ``m_axis_tuser`` bin 0 of line 0 of every
+output tile.
+
+Arithmetic
+==========
+
+All values are two's complement integers. ``>>>`` is an arithmetic shift
+right (floor division by a power of two), and ``mod 2^n`` keeps the low n
+bits. ``sat16`` clamps to -32768 to 32767.
+
+Polynomials and forward differences
+-----------------------------------
+
+Each polynomial p is given by four 40-bit seeds S0 to S3: its value at bin 0
+and its first, second and third forward differences there. At bin 0 of every
+line the accumulators take the seeds (a0 = S0, a1 = S1, a2 = S2, a3 = S3).
+The value for bin r is a0, and after every beat a0 += a1, a1 += a2,
+a2 += a3, all at once and modulo 2^40. The add and its reseed mux close in
+one cycle.
+
+============ ===================== ====================== ================
+Polynomial   Meaning               Scale                  Range
+============ ===================== ====================== ================
+K            Doppler centroid rate k = K * 2^-44 cycles    abs(k) < 2^-5
+             k(r)                  per line squared
+T            burst reference time  t_ref = T * 2^-24      abs(t_ref) < 2^15
+             t_ref(r)              lines
+D            azimuth offset d(r)   d = D * 2^-32 lines    abs(d) < 2^7
+============ ===================== ====================== ================
+
+The write side evaluates K and T, the read side K, T and D, each from its own
+copy of a tile's seeds.
+
+Phases
+------
+
+For input sample (w, r) and output sample (m, r), with 32-bit wrapping::
+
+    U_w = ((w << 20) - (T >>> 4)) mod 2^32                  u in 2^-20 lines
+    U_r = ((m << 20) + (D >>> 12) - (T >>> 4)) mod 2^32
+    Q   = (U * U) >>> 32           U taken as signed, Q has 30 bits, u^2 in 2^-8 lines^2
+    Kt  = K >>> 10                 30-bit signed, k in 2^-34
+    phi = ((Kt * Q + 2^31) mod 2^43) >> 32                  11 bits of a cycle
+
+This is k u^2 / 2 modulo one cycle, rounded to 2^-11 of a cycle. The read
+side uses the offset as evaluated, before the clamp below. Note that an out of
+range u wraps, in the RTL and the model alike.
+
+Phasor
+------
+
+The phasor macro holds 512 words. Word i is cos and sin of 2 pi i / 2048 in
+Q1.15, with cos in bits 15:0 and sin in bits 31:16 (firmware writes them,
+normally rounded 32767 cos and 32767 sin). For a phase phi, with
+q = phi[10:9], the word C, S = table[phi[8:0]] is unfolded as below.
+Negation wraps in 16 bits.
+
+=== ====== ======
+q   cos    sin
+=== ====== ======
+0   C      S
+1   -S     C
+2   -C     -S
+3   S      -C
+=== ====== ======
+
+Deramp
+------
+
+With the input sample x and the phasor (c, s) at phi_w::
+
+    y.re = sat16((x.re * c + x.im * s + 2^14) >>> 15)
+    y.im = sat16((x.im * c - x.re * s + 2^14) >>> 15)
+
+This multiplies by the conjugate of the phasor. A full-scale complex sample
+rotated by 1/8 cycle reaches 46341, so the deramp saturates and sets the
+sticky DERAMP_SAT bit. The line buffer stores y.im in bits 31:16 and y.re in
+bits 15:0, the same format as the ports.
+
+Offset, rotator select and kernel row
+-------------------------------------
+
+The kernel for output (m, r) covers lines n - TAPS/2 + 1 to n + TAPS/2 of the
+output tile, with n = m + floor(d). These must lie in the lines that the
+line buffer holds, w - TAPS - 1 to w - 1 with w = m + L, so floor(d) must lie
+in a window::
+
+    lo  = L - TAPS/2 - 2
+    fd  = D >>> 32                        floor(d), 8 bits
+    fd < lo:       sel = 0, row = 0,   CLAMP
+    fd > lo + 1:   sel = 1, row = 255, CLAMP
+    otherwise:     sel = fd - lo, row = D[31:24]
+
+The window lies TAPS/2 + 1.5 lines below the lag. For example, with TAPS = 6
+and d = 3.4 the lag must be 7 or 8 (floor(d) = 3 = L - 4 or L - 5), and with
+L = 3 every sample is clamped. A clamped offset goes to the nearer edge of
+the window, and the sticky CLAMP bit is set (for beats that produce output).
+
+Tap j (0 to TAPS - 1) weights output-tile line::
+
+    n_j = m + L - TAPS - 1 + sel + j
+
+and is zero unless 0 <= n_j <= N - 1. This keeps lines of the previous or
+the next tile, flush periods and stale memory out of the result. In the
+line buffer, tap j is slot (g + 1 + sel + j) mod (TAPS + 2) of period g.
+
+Kernel
+------
+
+Coefficient c_j of row p is a 12-bit signed value in Q1.10 (1.0 is 1024).
+With x_j the tap's line-buffer sample::
+
+    S.re = sum over j of c_j * x_j.re          and S.im alike
+    v    = (S + 2^9) >>> 10                    20 bits, no overflow possible
+
+========== ========= ========================= ==========================
+Macro      Words     Bits 11:0                 Bits 27:16
+========== ========= ========================= ==========================
+u_coef0    p         tap 0                     tap 1
+u_coef0    256 + p   tap 2                     tap 3
+u_coef1    p         tap 4                     tap 5
+u_coef1    256 + p   tap 6                     tap 7
+========== ========= ========================= ==========================
+
+The other bits of a coefficient word are stored and ignored. Port 0 of each
+coefficient macro reads word p and port 1 reads word 256 + p. At TAPS = 6,
+u_coef1 port 1 stays idle.
+
+Reramp and output
+-----------------
+
+With the phasor (c, s) at phi_r::
+
+    z.re = sat16((v.re * c - v.im * s + 2^14) >>> 15)
+    z.im = sat16((v.re * s + v.im * c + 2^14) >>> 15)
+
+A saturation sets the sticky RERAMP_SAT bit.
+
+Word widths
+-----------
+
+The widths follow from a stated accuracy: the phase is within 2^-11 cycle
+(0.18 degree) of k u^2 / 2 for the polynomials that the seeds define, and
+the kernel position is within 1/256 line of m + d, for abs(u) < 2048 lines
+and the ranges in the polynomial table.
+
+==================================== ============================== ============
+Step                                 Bound                          Phase error
+==================================== ============================== ============
+u to 2^-20 (T >>> 4, D >>> 12)       abs(k u) 2^-19                 2^-13
+u^2 to 2^-8 (Q)                      abs(k) / 2 * 2^-8              2^-14
+k to 2^-34 (Kt)                      2^-34 u^2 / 2                  2^-13
+rounding to 11 bits                  half an LSB                    2^-12
+total                                                               below 2^-11
+==================================== ============================== ============
+
+The forward differences are exact (modulo 2^40), so the evaluated polynomial
+is exactly the one that the seeds define. Its representable resolution is a
+firmware matter: a third difference of one LSB of K changes k by about
+C(255, 3) LSB = 2^-22.6 at bin 255, so firmware fits cubic terms of k with
+that in mind. The kernel row truncates d to 1/256 line, which sets the
+offset error. The line-buffer and port formats are 16-bit, so the deramp and
+reramp round and saturate, and the kernel keeps two guard bits beyond
+the sample's integer part in its 20-bit result before the reramp.
+
+Memories
+========
+
+All seven macros are sky130_sram_2kbyte_1rw1r_32x512_8. Port 0 reads or
+writes, port 1 reads. The macro registers its inputs on the rising edge and
+its read data appears about 0.4 ns after the falling edge, so the wrapper
+registers every request at the macro pins and captures read data in a
+register beside the macro with no logic in front of it. A request presented
+to the wrapper in cycle t returns its data in cycle t + 3. In scan mode the
+wrapper holds both chip selects inactive, so shift never writes a macro.
+
+============== ================================== ============================== ==============================
+Instance       Contents                           Port 0                         Port 1
+============== ================================== ============================== ==============================
+u_lb0 to u_lb3 slot 2k at words 0-255, slot 2k+1  write of the period's slot, or read of the slot that port 0
+               at words 256-511                   read of slot 2k                does not serve
+u_coef0,       kernel rows (table above)          read of word p, firmware       read of word 256 + p
+u_coef1                                           access
+u_phasor       512 first-quadrant phasors         deramp read, firmware access   reramp read
+============== ================================== ============================== ==============================
+
+The macro that holds the period's write slot reads its other slot on port 1,
+and the three other macros read both slots, so seven reads and one write
+happen in every cycle of a period. Writes trail their beat by 13 cycles and
+reads by 2, and the gap is 16 cycles, so the last write of a period reaches
+the macro before the first read of the next period, and no port is asked for
+two things in one cycle.
+
+Pipeline
+========
+
+Cycle 0 is the cycle after a beat, when coreg_ingest presents the beat's
+registered bin, line, slot and sample. Every later stage runs without stalls.
+
+===== ===================================== =====================================
+Cycle Write side                            Read side
+===== ===================================== =====================================
+0     sample and bin registered, K and T    bin and line registered, K, T and D
+      selected (seed or accumulator), U_w   selected, U_r, window compare
+1     square                                line-buffer and coefficient requests,
+                                            square, sel, row and tap validity
+2     square                                line-buffer read at the macro pins
+3     multiply                              multiply
+4     multiply, phi_w                       slots and coefficients captured,
+                                            rotator, multiply, phi_r
+5     phasor port 0 request                 kernel products, phasor port 1 request
+6     (phasor read)                         kernel products
+7     (phasor capture)                      kernel sum
+8     quadrant unfold                       kernel sum, quadrant unfold
+9     deramp products                       reramp products
+10    deramp sum                            reramp sum
+11    rounding and saturation               rounding and saturation, FIFO write
+12    line-buffer write request             sample at the FIFO head, on m_axis
+13    line-buffer write at the macro pins
+===== ===================================== =====================================
+
+Line-buffer read to output port takes 11 cycles (read at the macro pins in
+cycle 2, on m_axis in cycle 12 when the FIFO is empty), within the bound of
+12. From beat to FIFO the pipeline holds up to 12 samples, which sets the
+FIFO depth of 16.
+
+Clocks, resets and modes
+========================
+
+============ =============== ============================================ ==================================
+Clock        Period          Source                                       Registers
+============ =============== ============================================ ==================================
+core_clk     12.0 ns         input port, chip clock generator             datapath, line buffer, macros
+cfg_clk      24.0 ns         input port, core_clk's source divided by two register file, AXI4-Lite
+============ =============== ============================================ ==================================
+
+The clocks are synchronous: every cfg_clk rising edge coincides with a
+core_clk rising edge at the chip's generator. Paths between them are timed
+as ordinary single-cycle paths, and register values cross directly. The chip
+must hold the arrival skew between the two clock ports within 0.2 ns, and
+the constraints add 0.2 ns to the uncertainty of every path between the two
+clocks, for setup and hold, so the block's sign-off covers that skew.
+
+Events that cross
+-----------------
+
+Every event that crosses between the domains is a level that stays until the
+other side has acted on it, so the ratio of the clocks and the parity of a
+stall do not matter.
+
+* Commit: the register file toggles a request bit when firmware commits, and
+  the core toggles an acknowledge bit when it copies the set. The set is
+  pending while the two differ.
+* Table access: a request toggle with address and data from cfg_clk, and an
+  acknowledge toggle with read data and an error bit from core_clk.
+* Sticky status: the core keeps the bits as levels, and the register file
+  reads them directly. A clear from firmware is a write pulse of one cfg_clk
+  cycle (two core_clk cycles), and clearing twice is harmless. When an event
+  and a clear meet, the bit stays set.
+
+Resets
+------
+
+Each domain has an active-low reset port, core_rst_n and cfg_rst_n, and a
+two-stage synchronizer in its domain that asserts and releases on its own
+clock edge. Every register that needs a reset takes the synchronizer's
+output on its asynchronous reset pin, so a register behind a clock gate is
+reset even when the gate is closed. A port reset must stay low for at least
+four cycles of its clock. Both clocks run free during reset.
+
+================ ================================================================
+Reset            Effect
+================ ================================================================
+core alone       Aborts both streams and empties the pipeline, clears the sticky
+                 bits, the commit handshake and the table port, and leaves the
+                 register file and the tables as they are. Afterwards the engine
+                 expects a tile start, discarding samples until one has tuser,
+                 and firmware must commit again.
+cfg alone        Returns the register file to its reset values and clears the
+                 sticky bits, the commit handshake and the table bridge. A tile
+                 in progress finishes with the sets that the core has copied.
+both             Both of the above.
+================ ================================================================
+
+Both ends of the table bridge and of the commit handshake are held in reset
+while either domain is in reset, so no request survives on one side only.
+An access outstanding when the core enters reset is answered with SLVERR
+and never performed. No port accepts a transfer while the logic behind it
+is in reset: s_axis_tready and m_axis_tvalid are low during a core reset,
+and the AXI4-Lite ready and valid outputs are low during a cfg reset.
+
+Modes and clock gating
+----------------------
+
+The constraints have two modes. In ``func``, scan_en and scan_mode are 0. In
+``shift``, both are 1 and the tester drives core_clk and cfg_clk at 25 MHz
+in phase. Every flip-flop is a scan flip-flop on one of eight chains whose
+lengths differ by at most one. A chain that passes from one clock domain to
+the other does so once, through a lockup latch, and no chain ends on a
+synchronizer's first stage. scan_mode bypasses the reset synchronizers and
+holds the macros' chip selects inactive.
+
+Clock gates are sky130_fd_sc_hd__sdlclkp behind coreg_clock_gate, with
+scan_en on the test enable.
+
+============== ============================================= ===========================================
+Gate           Clocks                                        Enable
+============== ============================================= ===========================================
+datapath       phase generator, deramp, line buffer,         engine not idle, or a set committed
+               rotator, kernel, reramp, output
+tables         phasor lookup, coefficient store, table port  datapath enable, or a table request pending
+tile set       the register set of the next tile             a write to the set, or cfg reset
+============== ============================================= ===========================================
+
+The ingest, the AXI4-Lite handshake, the bridge toggles, the commit handshake
+and the status bits are not gated.
+
+Floorplan
+=========
+
+Data flows west to east along a middle band. Three line-buffer macros face
+the band from the north and one from the south, so that the read buses meet
+at the rotator under u_lb1. The coefficient macros sit south of the kernel,
+and the phasor macro stands in the west of the band next to the deramp,
+with band logic above and below it. Its deramp data (dout0) leaves the
+bottom edge and its reramp data (dout1) the top edge, and is pipelined east
+to the reramp. The register file sits along the south edge under its pins.
+
+::
+
+            north: no pins, 60 um channel for port 1 pins
+   +----------------------------------------------------------------+
+   |          [u_lb0 R0]     [u_lb1 R0]     [u_lb2 R0]              |
+   |                                                                |
+ W | ingest     [u_phasor]   rotator   kernel   reramp   output     | E
+   | phase gen                                                      |
+   | deramp     [u_lb3 MX]   [u_coef0 MX]   [u_coef1 MX]            |
+   |   register file, clock and reset entry, scan ports             |
+   +----------------------------------------------------------------+
+            south: AXI4-Lite, clocks, resets, scan
+
+Utilization counts standard cells, taps and macros over the core area. The
+seven macros (683.1 um by 416.5 um each) take 1.99 mm2. With about
+0.48 mm2 of cells, 48% gives a core near 5.1 mm2, so the die is near
+2780 um by 1855 um at 1.5 to 1. The outline is derived again from the cell
+area that the first full pass measures.
+
+Macros stay in R0, MX, MY or R180, because their power rings run on met4
+along their left and right sides and only then cross the met5 straps. Each
+keeps a channel of at least 60 um on every side, since it has pins on all
+four edges. The address and mask pins carry a 40 ps transition limit in the
+macro's Liberty that no cell meets at the slow corner. Each is driven by its
+own buffer placed within about 10 um of the pin, the constraints set a
+transition limit there that these drivers meet, and the sign-off
+configuration lists the pins with that reason.
+
+The power grid follows the chip grid: straps of 1.6 um on met4 (vertical,
+27.14 um pitch) and met5 (horizontal, 27.2 um pitch), met1 rails on the rows,
+and the macros' rings joined to the met5 straps. Signals and clocks route on
+met1 to met4. For the static IR-drop check the grid is fed at the ends of the
+met5 straps on the west and east edges, with 8 mW per macro.
