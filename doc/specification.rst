@@ -189,13 +189,14 @@ For input sample (w, r) and output sample (m, r), with 32-bit wrapping::
 
     U_w = ((w << 20) - (T >>> 4)) mod 2^32                  u in 2^-20 lines
     U_r = ((m << 20) + (D >>> 12) - (T >>> 4)) mod 2^32
-    Q   = (U * U) >>> 32           U taken as signed, Q has 30 bits, u^2 in 2^-8 lines^2
+    Q   = ((U * U) >>> 32) mod 2^30       U taken as signed, u^2 in 2^-8 lines^2
     Kt  = K >>> 10                 30-bit signed, k in 2^-34
     phi = ((Kt * Q + 2^31) mod 2^43) >> 32                  11 bits of a cycle
 
 This is k u^2 / 2 modulo one cycle, rounded to 2^-11 of a cycle. The read
 side uses the offset as evaluated, before the clamp below. Note that an out of
-range u wraps, in the RTL and the model alike.
+range u wraps, in the RTL and the model alike, and so does Q at U = -2^31,
+which the truncations reach from within 2^-19 line of u = -2048.
 
 Phasor
 ------
@@ -262,7 +263,7 @@ Coefficient c_j of row p is a 12-bit signed value in Q1.10 (1.0 is 1024).
 With x_j the tap's line-buffer sample::
 
     S.re = sum over j of c_j * x_j.re          and S.im alike
-    v    = (S + 2^9) >>> 10                    20 bits, no overflow possible
+    v    = ((S + 2^9) >>> 10) mod 2^20         20 bits
 
 ========== ========= ========================= ==========================
 Macro      Words     Bits 11:0                 Bits 27:16
@@ -292,27 +293,29 @@ Word widths
 
 The widths follow from a stated accuracy: the phase is within 2^-11 cycle
 (0.18 degree) of k u^2 / 2 for the polynomials that the seeds define, and
-the kernel position is within 1/256 line of m + d, for abs(u) < 2048 lines
-and the ranges in the polynomial table.
+the kernel position is within 1/256 line of m + d, for abs(u) < 2048 - 2^-19
+lines and the ranges in the polynomial table.
 
 ==================================== ============================== ============
 Step                                 Bound                          Phase error
 ==================================== ============================== ============
-u to 2^-20 (T >>> 4, D >>> 12)       abs(k u) 2^-19                 2^-13
+u to 2^-20 (T >>> 4, D >>> 12)       abs(k u) 2^-20                 2^-14
 u^2 to 2^-8 (Q)                      abs(k) / 2 * 2^-8              2^-14
 k to 2^-34 (Kt)                      2^-34 u^2 / 2                  2^-13
 rounding to 11 bits                  half an LSB                    2^-12
-total                                                               below 2^-11
+total                                                               2^-11
 ==================================== ============================== ============
 
-The forward differences are exact (modulo 2^40), so the evaluated polynomial
+The two truncations of u round in opposite directions, so together they stay
+within 2^-20 line. The forward differences are exact (modulo 2^40), so the evaluated polynomial
 is exactly the one that the seeds define. Its representable resolution is a
 firmware matter: a third difference of one LSB of K changes k by about
 C(255, 3) LSB = 2^-22.6 at bin 255, so firmware fits cubic terms of k with
 that in mind. The kernel row truncates d to 1/256 line, which sets the
 offset error. The line-buffer and port formats are 16-bit, so the deramp and
-reramp round and saturate, and the kernel keeps two guard bits beyond
-the sample's integer part in its 20-bit result before the reramp.
+reramp round and saturate. The kernel's 20-bit result holds any sum of six
+taps. At TAPS = 8 it wraps in one corner only (every coefficient -2048 on
+every sample -32768), which no interpolation kernel reaches.
 
 Memories
 ========
