@@ -98,7 +98,7 @@ module coreg (
   logic        wr_first;
   logic [7:0]  wr_bin;
   logic [LINE_BITS-1:0] wr_line;
-  logic [2:0]  wr_slot;
+  logic [SLOT_BITS-1:0] wr_slot;
   logic [31:0] wr_data;
   logic        rd_copy;
   logic        rd_beat;
@@ -107,7 +107,7 @@ module coreg (
   logic        rd_tile_first;
   logic [7:0]  rd_bin;
   logic [LINE_BITS-1:0] rd_line;
-  logic [2:0]  rd_slot;
+  logic [SLOT_BITS-1:0] rd_slot;
   logic [LINE_BITS-1:0] rd_lines;
   logic [LAG_BITS-1:0]  rd_lag;
 
@@ -142,7 +142,7 @@ module coreg (
   logic        deramp_sat_event;
   logic        reramp_sat_event;
   logic        lb_write;
-  logic [2:0]  lb_write_slot;
+  logic [SLOT_BITS-1:0] lb_write_slot;
   logic [7:0]  lb_write_bin;
   logic [31:0] lb_write_data;
   complex_t [SLOTS-1:0] slot_data;

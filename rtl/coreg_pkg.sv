@@ -5,6 +5,7 @@ package coreg_pkg;
 
   // Line buffer
   localparam int SLOTS = TAPS + 2;
+  localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int LB_MACROS = SLOTS / 2;
   localparam int READS = TAPS + 1;
   localparam int BINS = 256;
