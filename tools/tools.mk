@@ -1,0 +1,19 @@
+# Tool command lines, included by the top Makefile
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+SIM_THREADS ?= 4
+EQUIV_THREADS ?= 4
+
+# Synthesis runs tools/synth.tcl, whose words are name=value pairs
+SYNTH = gatesyn tools/synth.tcl threads=$(SYNTH_THREADS)
+
+# Place and route takes OpenROAD's command line and Tcl
+PNR_EXE = /usr/local/bin/laypnr
+PNR = $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit
+
+# Gate-level and four-state simulation
+GATE_SIM = poppy sim --threads $(SIM_THREADS)
+
+# Equivalence of a netlist with the RTL
+EQUIV = bash tools/equiv.sh threads=$(EQUIV_THREADS)
