@@ -1,0 +1,131 @@
+# coreg build
+#
+# Every stage keeps a stamp named by a hash of its inputs' content, so a
+# stage is redone when an input changes and never for a newer date alone.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+
+BUILD := build
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+RTL := rtl/coreg_pkg.sv $(filter-out rtl/coreg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES := $(sort $(wildcard tb/*.sv))
+PERIOD_NS := 12.0
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# hash FILES[,WORDS]: 16 hex digits over the files' names and content and the words
+hash = $(shell { sha256sum $(sort $(1)) 2>/dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
+
+# stamp DIR,HASH,OUTPUTS: the stamp's path, dropped first if an output is missing
+stamp = $(if $(strip $(foreach file,$(3),$(if $(wildcard $(file)),,missing))),$(shell rm -f $(1)/.stamp-$(2)))$(1)/.stamp-$(2)
+
+.PHONY: lib synth bench equiv test ci signoff signoff-design clean-stamps
+
+# Qualified cell list
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+LIB_FILES := $(foreach corner,$(CORNERS),$(BUILD)/lib/sky130_fd_sc_hd__$(corner).lib)
+LIB_INPUTS := scripts/make_cell_list.tcl $(wildcard $(KIT)/sky130_fd_sc_hd/lef/*.lef) \
+              $(foreach corner,$(CORNERS),$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib)
+LIB_HASH := $(call hash,$(LIB_INPUTS),$(CORNERS))
+LIB_STAMP := $(call stamp,$(BUILD)/lib,$(LIB_HASH),$(LIB_FILES) $(BUILD)/lib/cells_qualified.txt)
+
+lib: $(LIB_STAMP)
+
+$(LIB_FILES): $(LIB_STAMP)
+	touch -r $< $@
+
+$(LIB_STAMP):
+	rm -f $(BUILD)/lib/.stamp-*
+	tclsh scripts/make_cell_list.tcl -corners "$(CORNERS)" $(BUILD)/lib | tee $(BUILD)/lib/summary.txt
+	touch $@
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_SDC := constraints/coreg_func.sdc
+SYNTH_INPUTS := $(RTL) $(SYNTH_SDC) tools/synth.tcl /opt/signoff/sdc.tcl scripts/check_cell_list.tcl
+SYNTH_HASH := $(call hash,$(SYNTH_INPUTS),$(LIB_HASH) $(SYNTH_SDC))
+SYNTH_STAMP := $(call stamp,$(SYNTH_DIR),$(SYNTH_HASH),$(SYNTH_DIR)/coreg.v)
+
+synth: $(SYNTH_STAMP)
+
+# The layout stages go by dates, so the netlist takes its stamp's
+$(SYNTH_DIR)/coreg.v: $(SYNTH_STAMP)
+	touch -r $< $@
+
+$(SYNTH_STAMP): | $(LIB_STAMP)
+	rm -f $(SYNTH_DIR)/.stamp-*
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) out=$(SYNTH_DIR) lib=$(BUILD)/lib sdc=$(SYNTH_SDC) >$(SYNTH_DIR)/synth.log 2>&1
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+	tclsh scripts/check_cell_list.tcl -lists $(BUILD)/lib $(SYNTH_DIR)/coreg.v
+	touch $@
+
+# Equivalence of a netlist with the RTL, by default the synthesized one
+EQUIV_NETLIST ?= $(SYNTH_DIR)/coreg.v
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_KEY := $(if $(filter $(SYNTH_DIR)/coreg.v,$(EQUIV_NETLIST)),$(SYNTH_HASH),$(call hash,$(EQUIV_NETLIST)))
+EQUIV_HASH := $(call hash,$(RTL) tools/equiv.sh,$(EQUIV_KEY) $(EQUIV_NETLIST))
+EQUIV_STAMP := $(call stamp,$(EQUIV_DIR),$(EQUIV_HASH),)
+
+equiv: $(EQUIV_STAMP)
+
+$(EQUIV_STAMP): | $(if $(filter $(SYNTH_DIR)/coreg.v,$(EQUIV_NETLIST)),$(SYNTH_STAMP))
+	rm -f $(EQUIV_DIR)/.stamp-*
+	$(EQUIV) netlist=$(EQUIV_NETLIST) stages=$(EQUIV_STAGES) lib=$(BUILD)/lib out=$(EQUIV_DIR)
+	touch $@
+
+# Testbench in Verilator, as the sign-off runs it: one build, then every run
+# of design.json with the clock period last. A run passes when its last line
+# is BENCH PASS and nothing reports an error.
+BENCH_DIR := $(BUILD)/bench
+BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+                   --x-initial unique --x-assign unique -j 4 -Irtl -Itb
+BENCH_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+BENCH_HASH := $(call hash,$(RTL) $(BENCH_FILES) design.json,$(BENCH_VERILATOR) $(PERIOD_NS))
+BENCH_STAMP := $(call stamp,$(BENCH_DIR),$(BENCH_HASH),)
+
+bench: $(BENCH_STAMP)
+
+$(BENCH_STAMP):
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	$(BENCH_VERILATOR) --top-module coreg_tb --Mdir $(BENCH_DIR)/obj -o bench \
+	    $(addprefix -v ,$(BENCH_MODELS)) $(RTL) $(BENCH_FILES) >$(BENCH_DIR)/build.log 2>&1
+	failed=0; \
+	while IFS= read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed 's/+//g; s/ /,/g'); \
+	    log=$(BENCH_DIR)/run.$$name.log; \
+	    $(BENCH_DIR)/obj/bench +verilator+seed+1 $$plusargs +period_ns=$(PERIOD_NS) >$$log 2>&1; \
+	    last=$$(grep -v -E '^- |^FIGURE |^\s*$$' $$log | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
+	        echo "pass $$name"; \
+	    else \
+	        echo "FAIL $$name: $$last"; failed=$$((failed + 1)); \
+	    fi; \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	test $$failed -eq 0
+	touch $@
+
+# Own tests of the scripts
+test: lib
+	bash tests/cell_list.sh $(BUILD)/lib
+
+# Sign-off, after the layout stages of flow/flow.mk where it is present
+CI_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-place)
+SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final)
+
+signoff-design:
+	signoff run signoff/coreg.toml --only lock,design --out $(BUILD)/signoff_design
+
+ci: test synth equiv signoff-design $(CI_FLOW_TARGETS)
+
+signoff: lib synth $(SIGNOFF_FLOW_TARGETS)
+	signoff run signoff/coreg.toml
+
+clean-stamps:
+	rm -f $(BUILD)/*/.stamp-*

@@ -1,0 +1,50 @@
+# Sign-off of the coreg engine, one flat level in sky130hd
+
+include = "signoff/coreg.limits.toml"
+design = "design.json"
+
+# The clocks come from one source, cfg_clk at half the rate, and rise together
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/synth/coreg.v"
+def = "build/pnr/final/coreg.def"
+gds = "build/pnr/final/coreg.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/coreg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/coreg_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[timing.macro_pin]]
+name = ["*u_sram/addr0", "*u_sram/addr1", "*u_sram/wmask0"]
+reason = "The SRAM Liberty limits its address and mask pins to 0.04 ns, which no cell meets at the slow corner. Each pin has its own buffer within about 10 um and is held to the limit that the SDC sets on the design."
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "In scan mode the reset ports bypass their synchronizers and drive the clear pins directly. The tester holds them inactive while it shifts, and the shift constraints time them as inputs."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "Asynchronous reset ports, each into a two-stage synchronizer in its own clock domain"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread."
