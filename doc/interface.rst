@@ -5,7 +5,8 @@ coreg: interface
 This is what the engine shows at its ports and registers. It is written to
 verify from: every rule that a test needs is here, with the outcome where two
 requests can meet on one address or resource. The arithmetic and the
-sequencing behind it are in the specification (``doc/specification.rst``).
+sequencing behind it are in "coreg: azimuth coregistration engine", the
+specification.
 
 Ports
 =====
@@ -66,7 +67,7 @@ listed answers SLVERR, reads 0 and changes nothing.
 Offset  Name         Access Reset    Fields
 ======= ============ ====== ======== =====================================================
 0x0000  ID           RO     see text 31:16 0x4352, 15:8 version 0x01, 7:0 TAPS
-0x0004  STATUS       RO     0x1      0 IDLE, 1 BURST, 2 PENDING, 3 CORE_RESET
+0x0004  STATUS       RO     see text 0 IDLE, 1 BURST, 2 PENDING, 3 CORE_RESET
 0x0008  STICKY       W1C    0x0      0 DERAMP_SAT, 1 RERAMP_SAT, 2 CLAMP, 3 FRAMING,
                                      4 DISCARD
 0x000C  COMMIT       RW1S   0x0      0 COMMIT: write 1 to commit the set, reads PENDING
@@ -95,7 +96,9 @@ STATUS bits:
 * BURST: a burst is in progress (from its first tile start to the end of its
   flush).
 * PENDING: a set is committed and not yet taken.
-* CORE_RESET: the core domain is in reset.
+* CORE_RESET: the core domain is in reset (its synchronizer's output is
+  asserted). While it is 1, IDLE reads 0, so STATUS reads 0x8.
+  Out of reset and idle, STATUS reads 0x1.
 
 STICKY bits are set by the events named in the specification and cleared by
 writing 1, by a core reset and by a cfg reset.
@@ -107,17 +110,21 @@ Outcomes where requests meet
 Case                                          Outcome
 ============================================= ===========================================
 Write and read to one address presented in    The write is performed first, and the read
-the same cycle                                returns the written value.
+the same cycle                                returns the register's value after the
+                                              write (for STICKY, the bits left set).
+A write to ID or STATUS                       OKAY, ignored.
 A write to the tile set while PENDING is 1    SLVERR, the register is unchanged. Wait for
                                               PENDING to clear before writing the next set.
 A write of 1 to COMMIT while PENDING is 1     OKAY, no effect (the set stays committed
                                               once).
 A table access (read or write) while IDLE is  SLVERR, reads 0, the table is unchanged.
-0, or while the core is in reset
-A table access outstanding when the core      SLVERR, never performed, also after the core
-enters reset                                  reset ends.
-A table access in the first cycle after a     Performed as usual, once the core has left
-core reset ends                               reset (CORE_RESET reads 0).
+0, or while CORE_RESET is 1
+A table access outstanding when the core      SLVERR. It is never performed after the
+enters reset                                  reset. A write that reached the macro before
+                                              the reset took hold keeps its new value.
+A COMMIT write while CORE_RESET is 1          SLVERR, nothing is committed.
+A table access in the first cfg_clk cycle     Performed as usual.
+in which CORE_RESET reads 0
 A tile start (tuser) while a table access     The tile start waits until the access has
 is in progress                                finished.
 A tile start before its set is committed      s_axis_tready stays low until COMMIT is

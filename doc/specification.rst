@@ -6,16 +6,16 @@ The coreg engine aligns each slave burst of a TOPS acquisition to the master
 grid in azimuth. It sits between the SLC focusing block and the interferogram
 block of the onboard InSAR processor. Samples arrive as tiles of 256 range
 bins, line after line. The engine removes the steering-induced Doppler phase
-(deramp), resamples every range bin in azimuth with a six-tap kernel, and
+(deramp), resamples every range bin in azimuth with an eight-tap kernel, and
 puts the phase ramp back at the resampled position (reramp). One complex
 sample enters and one leaves per core_clk cycle, and every 256-sample line is
 followed by a gap of at least 16 cycles, so a line takes 272 cycles.
 
-The block is implemented flat in sky130hd at 83.3 MHz, with seven
-sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 38,000 cells. The ports
-and registers are given in the interface description (``doc/interface.rst``).
-This document is the reference for the RTL, the reference model in
-``model/`` and the testbench.
+The block is implemented flat in sky130hd at 83.3 MHz, with eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 40,000 cells. The ports
+and registers are given in the companion document "coreg: interface".
+This document is the reference for the RTL, the reference model and the
+testbench.
 
 Normal operation
 ================
@@ -28,18 +28,18 @@ high), the engine copies the committed set, clears the commit bit, and
 starts accepting the tile. Firmware can then write the set of the next tile.
 
 Each input line w of a tile is deramped and written into the line buffer,
-which holds the last eight lines. At the same time, and at the same range bin,
-the engine reads the seven other lines and produces one sample of output line
+which holds the last ten lines. At the same time, and at the same range bin,
+the engine reads the nine other lines and produces one sample of output line
 m = w - L of the tile on the read side. The read side keeps its own copy of
 the register set, so the last L lines of tile T are produced while the first
 L lines of tile T+1 are written. After the last tile of a burst the engine
 runs L flush line periods with ``s_axis_tready`` low to produce the remaining
 lines, then returns to idle.
 
-A worked example: with TAPS = 6, L = 5, N = 16 and an offset d near 0.3
-lines, output line 0 of a tile is produced while input line 5 is written,
-and output line 15 while input line 4 of the next tile is written (or during
-the fifth flush period, for the last tile).
+A worked example: with TAPS = 8, L = 6, N = 16 and an offset d near 0.3
+lines, output line 0 of a tile is produced while input line 6 is written,
+and output line 15 while input line 5 of the next tile is written (or during
+the sixth flush period, for the last tile).
 
 Units
 =====
@@ -55,7 +55,7 @@ generator                            write and read sides, deramp and reramp pha
                                      row, rotator select and tap validity
 Phasor lookup      coreg_phasor      phasor macro, quadrant unfolding for both ports
 Deramp             coreg_deramp      multiply by the conjugate phasor, rounding, saturation
-Line buffer        coreg_line_buffer four macros, one write and seven reads per cycle
+Line buffer        coreg_line_buffer five macros, one write and nine reads per cycle
 Rotator            coreg_rotator     selects TAPS lines out of TAPS + 1 and zeroes invalid taps
 Coefficient store  coreg_coef_store  two macros, one kernel row per 1/256-line phase
 Kernel             coreg_kernel      TAPS complex-by-real products and their sum
@@ -69,7 +69,9 @@ The SRAM macros, clock gates and reset synchronizers sit behind the wrappers
 coreg_sram_512x32, coreg_clock_gate and coreg_reset_sync. The kernel length
 is the package parameter ``TAPS`` (4 to 8, even). The line buffer holds
 TAPS + 2 lines in (TAPS + 2) / 2 macros, and TAPS + 1 of them are read.
-The first synthesis set TAPS to 6 (see the runs table).
+The first synthesis counted 35,897 cells at TAPS = 6 and 39,761 at
+TAPS = 8, so TAPS is 8, the nearer to the planned 38,000. The counts by
+unit are in the runs table.
 
 Sequencing
 ==========
@@ -81,8 +83,8 @@ The engine counts line periods: every input line and every flush line is one
 period, and a period is 256 beats followed by a gap of 16 cycles. A beat is
 one accepted input sample, or one internal step of a flush period. The
 period counter g, modulo TAPS + 2, names the line-buffer slot that the
-period writes (slot g mod 8 at TAPS = 6). During period g the read side reads
-the other seven slots, which hold periods g - 7 to g - 1.
+period writes (slot g mod 10 at TAPS = 8). During period g the read side
+reads the other nine slots, which hold periods g - 9 to g - 1.
 
 The gap starts after the beat of bin 255 and lasts exactly 16 cycles when the
 input is ready. ``s_axis_tready`` is low in the gap. The accumulators of the
@@ -118,7 +120,8 @@ At the start of each period the read side chooses what to produce:
 * the next line m + 1 of its current tile, if m < N_r - 1;
 * otherwise line 0 of the tile that the write side is writing, if this period
   is input line L of that tile (the read side then copies that tile's set
-  from the write context, in the gap before the line);
+  from the write context before the line's first beat, and after the write
+  side has copied it, which matters at L = 0);
 * otherwise nothing, and the period's beats produce no output.
 
 Output lines with m < 0 are therefore never produced. When the lag grows from
@@ -140,8 +143,11 @@ Both sides advance on the same beats, so a stall on either stream stops both.
 A beat that produces an output sample needs a credit: the count of samples in
 flight between the beat and the FIFO plus the samples in the FIFO must stay
 below the FIFO depth of 16. With m_axis_tready high the credit never runs
-out and the engine sustains 256 samples in 272 cycles. A full FIFO lowers
-``s_axis_tready``, and stops flush beats, until the output drains.
+out and the engine sustains 256 samples in 272 cycles. When the credit runs
+out, ``s_axis_tready`` goes low and flush beats stop until the output
+drains. Each step down in lag between the tiles of a burst costs one line
+period of 272 cycles, so firmware keeps L constant within a burst where the
+offsets allow it.
 
 Framing checks
 --------------
@@ -224,6 +230,8 @@ With the input sample x and the phasor (c, s) at phi_w::
     y.re = sat16((x.re * c + x.im * s + 2^14) >>> 15)
     y.im = sat16((x.im * c - x.re * s + 2^14) >>> 15)
 
+The sums are exact (33 bits), whatever the table holds.
+
 This multiplies by the conjugate of the phasor. A full-scale complex sample
 rotated by 1/8 cycle reaches 46341, so the deramp saturates and sets the
 sticky DERAMP_SAT bit. The line buffer stores y.im in bits 31:16 and y.re in
@@ -243,8 +251,8 @@ in a window::
     fd > lo + 1:   sel = 1, row = 255, CLAMP
     otherwise:     sel = fd - lo, row = D[31:24]
 
-The window lies TAPS/2 + 1.5 lines below the lag. For example, with TAPS = 6
-and d = 3.4 the lag must be 7 or 8 (floor(d) = 3 = L - 4 or L - 5), and with
+The window's centre lies TAPS/2 + 1 lines below the lag. For example, with TAPS = 8
+and d = 3.4 the lag must be 8 or 9 (floor(d) = 3 = L - 5 or L - 6), and with
 L = 3 every sample is clamped. A clamped offset goes to the nearer edge of
 the window, and the sticky CLAMP bit is set (for beats that produce output).
 
@@ -275,8 +283,8 @@ u_coef1    256 + p   tap 6                     tap 7
 ========== ========= ========================= ==========================
 
 The other bits of a coefficient word are stored and ignored. Port 0 of each
-coefficient macro reads word p and port 1 reads word 256 + p. At TAPS = 6,
-u_coef1 port 1 stays idle.
+coefficient macro reads word p and port 1 reads word 256 + p. At TAPS = 6
+u_coef1 port 1 would stay idle, and at TAPS = 8 all four ports read.
 
 Reramp and output
 -----------------
@@ -285,6 +293,8 @@ With the phasor (c, s) at phi_r::
 
     z.re = sat16((v.re * c - v.im * s + 2^14) >>> 15)
     z.im = sat16((v.re * s + v.im * c + 2^14) >>> 15)
+
+The sums are exact (37 bits).
 
 A saturation sets the sticky RERAMP_SAT bit.
 
@@ -313,16 +323,18 @@ firmware matter: a third difference of one LSB of K changes k by about
 C(255, 3) LSB = 2^-22.6 at bin 255, so firmware fits cubic terms of k with
 that in mind. The kernel row truncates d to 1/256 line, which sets the
 offset error. The line-buffer and port formats are 16-bit, so the deramp and
-reramp round and saturate. The kernel's 20-bit result holds any sum of six
-taps. At TAPS = 8 it wraps in one corner only (every coefficient -2048 on
-every sample -32768), which no interpolation kernel reaches.
+reramp round and saturate. The kernel's 20-bit result holds any sum of eight
+taps but one corner (every coefficient -2048 on every sample -32768), where
+it wraps. No interpolation kernel reaches it.
 
 Memories
 ========
 
-All seven macros are sky130_sram_2kbyte_1rw1r_32x512_8. Port 0 reads or
+All eight macros are sky130_sram_2kbyte_1rw1r_32x512_8. Port 0 reads or
 writes, port 1 reads. The macro registers its inputs on the rising edge and
-its read data appears about 0.4 ns after the falling edge, so the wrapper
+its read data appears about 0.4 ns after the falling edge (0.38 to 0.53 ns
+in the only view the kit ships, typical at 1.8 V and 25 C, so every macro
+timing figure in this project is an estimate), so the wrapper
 registers every request at the macro pins and captures read data in a
 register beside the macro with no logic in front of it. A request presented
 to the wrapper in cycle t returns its data in cycle t + 3. In scan mode the
@@ -331,7 +343,7 @@ wrapper holds both chip selects inactive, so shift never writes a macro.
 ============== ================================== ============================== ==============================
 Instance       Contents                           Port 0                         Port 1
 ============== ================================== ============================== ==============================
-u_lb0 to u_lb3 slot 2k at words 0-255, slot 2k+1  write of the period's slot, or read of the slot that port 0
+u_lb0 to u_lb4 slot 2k at words 0-255, slot 2k+1  write of the period's slot, or read of the slot that port 0
                at words 256-511                   read of slot 2k                does not serve
 u_coef0,       kernel rows (table above)          read of word p, firmware       read of word 256 + p
 u_coef1                                           access
@@ -339,7 +351,7 @@ u_phasor       512 first-quadrant phasors         deramp read, firmware access  
 ============== ================================== ============================== ==============================
 
 The macro that holds the period's write slot reads its other slot on port 1,
-and the three other macros read both slots, so seven reads and one write
+and the four other macros read both slots, so nine reads and one write
 happen in every cycle of a period. Writes trail their beat by 13 cycles and
 reads by 2, and the gap is 16 cycles, so the last write of a period reaches
 the macro before the first read of the next period, and no port is asked for
@@ -375,8 +387,10 @@ Cycle Write side                            Read side
 
 Line-buffer read to output port takes 11 cycles (read at the macro pins in
 cycle 2, on m_axis in cycle 12 when the FIFO is empty), within the bound of
-12. From beat to FIFO the pipeline holds up to 12 samples, which sets the
-FIFO depth of 16.
+12, and the interferogram block can align to it by a fixed delay. The bound
+holds while m_axis_tready is high. After m_axis_tready has been low, samples
+wait in the FIFO until the next line gap drains it. From beat to FIFO the
+pipeline holds up to 12 samples, which sets the FIFO depth of 16.
 
 Clocks, resets and modes
 ========================
@@ -409,8 +423,9 @@ stall do not matter.
   acknowledge toggle with read data and an error bit from core_clk.
 * Sticky status: the core keeps the bits as levels, and the register file
   reads them directly. A clear from firmware is a write pulse of one cfg_clk
-  cycle (two core_clk cycles), and clearing twice is harmless. When an event
-  and a clear meet, the bit stays set.
+  cycle (two core_clk cycles), and the core acts on its first core_clk
+  edge only, so an event in the second cycle is kept. When an event and a
+  clear meet, the bit stays set.
 
 Resets
 ------
@@ -439,7 +454,10 @@ both             Both of the above.
 Both ends of the table bridge and of the commit handshake are held in reset
 while either domain is in reset, so no request survives on one side only.
 An access outstanding when the core enters reset is answered with SLVERR
-and never performed. No port accepts a transfer while the logic behind it
+and is never performed after the reset. A write that reached the macro pins
+before the reset took hold keeps its new value, so firmware treats the word
+as unknown and writes it again. A COMMIT written while the core is in reset
+is answered with SLVERR, because the commit handshake is held in reset. No port accepts a transfer while the logic behind it
 is in reset: s_axis_tready and m_axis_tvalid are low during a core reset,
 and the AXI4-Lite ready and valid outputs are low during a cfg reset.
 
@@ -472,32 +490,38 @@ and the status bits are not gated.
 Floorplan
 =========
 
-Data flows west to east along a middle band. Three line-buffer macros face
-the band from the north and one from the south, so that the read buses meet
-at the rotator under u_lb1. The coefficient macros sit south of the kernel,
-and the phasor macro stands in the west of the band next to the deramp,
-with band logic above and below it. Its deramp data (dout0) leaves the
-bottom edge and its reramp data (dout1) the top edge, and is pipelined east
-to the reramp. The register file sits along the south edge under its pins.
+Data flows west to east along a middle band, and the eight macros stand in
+three rows of 3, 2 and 3. Three line-buffer macros (u_lb0 to u_lb2) face the
+band from the north, and u_lb3 faces it from the south. The fifth
+line-buffer macro, u_lb4, stands in the middle band beside the rotator, so
+that the nine read buses meet there. The phasor macro stands in the west of
+the band next to the deramp, with band logic above and below it. Its deramp
+data (dout0) leaves the bottom edge and its reramp data (dout1) the top
+edge, and is pipelined east to the reramp. The coefficient macros sit south
+of the kernel. The register file sits along the south edge under its pins.
 
 ::
 
-            north: no pins, 60 um channel for port 1 pins
-   +----------------------------------------------------------------+
-   |          [u_lb0 R0]     [u_lb1 R0]     [u_lb2 R0]              |
-   |                                                                |
- W | ingest     [u_phasor]   rotator   kernel   reramp   output     | E
-   | phase gen                                                      |
-   | deramp     [u_lb3 MX]   [u_coef0 MX]   [u_coef1 MX]            |
-   |   register file, clock and reset entry, scan ports             |
-   +----------------------------------------------------------------+
-            south: AXI4-Lite, clocks, resets, scan
+              north: no pins, 60 um channel for port 1 pins
+   +--------------------------------------------------------------------+
+   |          [u_lb0 R0]          [u_lb1 R0]          [u_lb2 R0]        |
+   |                                                                    |
+ W | ingest    [u_phasor]   rotator  [u_lb4]   kernel   reramp   output  | E
+   | phase gen                                                          |
+   | deramp    [u_lb3 MX]          [u_coef0 MX]        [u_coef1 MX]     |
+   |   register file, clock and reset entry, scan ports                 |
+   +--------------------------------------------------------------------+
+              south: AXI4-Lite, clocks, resets, scan
 
 Utilization counts standard cells, taps and macros over the core area. The
-seven macros (683.1 um by 416.5 um each) take 1.99 mm2. With about
-0.48 mm2 of cells, 48% gives a core near 5.1 mm2, so the die is near
-2780 um by 1855 um at 1.5 to 1. The outline is derived again from the cell
-area that the first full pass measures.
+eight macros (683.1 um by 416.5 um each) take 2.28 mm2. The first synthesis
+at TAPS = 8 gave 0.41 mm2 of cells, and scan, the clock tree and repair add
+about 0.07 mm2, so 48% gives a core near 5.74 mm2 and a die near 2935 um by
+1957 um at 1.5 to 1. A row of three macros with four 60 um channels needs
+2290 um of width, and three rows with four channels need 1490 um of height,
+which leaves about 470 um of rows for the band beside its two macros. The
+outline is derived again from the cell area that the first full pass
+measures.
 
 Macros stay in R0, MX, MY or R180, because their power rings run on met4
 along their left and right sides and only then cross the met5 straps. Each

@@ -149,8 +149,11 @@ def test_reramp_and_kernel_rounding():
     assert model.reramp((-40000, 0), 0, 32767) == ((0, -32768), True)
     assert model.kernel_sum([0, 0, 512, 0, 0, 0], [(0, 0)] * 2 + [(3, -3)] + [(0, 0)] * 3) == (2, -1)
     row = model.kernel_row(TABLES, 0)
-    assert row == [0, 0, 1024, 0, 0, 0]
-    assert model.kernel_sum(row, [(9, 9)] * 2 + [(-32768, 32767)] + [(9, 9)] * 3) == (-32768, 32767)
+    # row 0 weights tap TAPS/2 - 1, the line at floor(m + d), alone
+    assert row == [0] * (model.TAPS // 2 - 1) + [1024] + [0] * (model.TAPS // 2)
+    centre = model.TAPS // 2 - 1
+    taps = [(9, 9)] * centre + [(-32768, 32767)] + [(9, 9)] * (model.TAPS - centre - 1)
+    assert model.kernel_sum(row, taps) == (-32768, 32767)
 
 
 def test_coefficient_rows():
@@ -180,19 +183,20 @@ def test_coefficient_rows():
     (-(3 << 32) + 5, 3, (0, 0, True)),
 ])
 def test_kernel_select(offset, lag, expected):
-    assert model.kernel_select(offset, lag) == expected
+    # The lags above are for six taps; the window moves with TAPS / 2
+    assert model.kernel_select(offset, lag + model.TAPS // 2 - 3) == expected
 
 
 @pytest.mark.parametrize("line, select, expected", [
-    (0, 0, [False, False, True, True, True, True]),
-    (0, 1, [False, True, True, True, True, True]),
-    (1, 0, [False, True, True, True, True, True]),
-    (14, 1, [True, True, True, False, False, False]),
-    (15, 0, [True, True, True, False, False, False]),
-    (15, 1, [True, True, False, False, False, False]),
+    (0, 0, [False, False, False, True, True, True, True, True]),
+    (0, 1, [False, False, True, True, True, True, True, True]),
+    (1, 0, [False, False, True, True, True, True, True, True]),
+    (14, 1, [True, True, True, True, False, False, False, False]),
+    (15, 0, [True, True, True, True, False, False, False, False]),
+    (15, 1, [True, True, True, False, False, False, False, False]),
 ])
 def test_tap_validity_at_tile_edges(line, select, expected):
-    assert model.tap_valid(line, 5, select, 16) == expected
+    assert model.tap_valid(line, 6, select, 16) == expected
 
 
 def test_tap_slot_holds_tap_line():

@@ -79,9 +79,12 @@ def corner_samples(rng, count):
 
 # Cases
 
+# The lag that puts floor(d) in {0, 1}, the window for offsets near one line
+LAG = model.TAPS // 2 + 2
+
 def case_tiles3():
     rng = np.random.default_rng(101)
-    tile_sets = [realistic_set(rng, 16, 5, index == 2, smooth(rng, 1.0, 0.7))
+    tile_sets = [realistic_set(rng, 16, LAG, index == 2, smooth(rng, 1.0, 0.7))
                  for index in range(3)]
     samples = moderate_samples(rng, 3 * 16 * model.BINS)
     for tile_set in tile_sets:
@@ -92,8 +95,8 @@ def case_tiles3():
 def case_offsets():
     rng = np.random.default_rng(202)
     tile_sets = [
-        realistic_set(rng, 16, 6, False, ramp(0.5, 3.5)),
-        realistic_set(rng, 16, 5, True, ramp(2.5, -0.5)),
+        realistic_set(rng, 16, LAG + 1, False, ramp(0.5, 3.5)),
+        realistic_set(rng, 16, LAG, True, ramp(2.5, -0.5)),
     ]
     samples = moderate_samples(rng, 2 * 16 * model.BINS)
     for tile_set in tile_sets:
@@ -105,7 +108,7 @@ def case_fullscale():
     # k = 1/64 and t_ref = r / 32 put the deramp phase at exactly 1/8 cycle
     # wherever w - t_ref is 4 or 12, and sweep all quadrants elsewhere.
     rng = np.random.default_rng(303)
-    tile_set = model.TileSet(16, 5, True, (1 << 38, 0, 0, 0), (0, 1 << 19, 0, 0),
+    tile_set = model.TileSet(16, LAG, True, (1 << 38, 0, 0, 0), (0, 1 << 19, 0, 0),
                              model.fit_seeds(smooth(rng, 1.0, 0.7), model.OFFSET_SCALE))
     rate = model.evaluate_polynomial(tile_set.rate)
     ref_time = model.evaluate_polynomial(tile_set.ref_time)
@@ -121,9 +124,9 @@ def case_fullscale():
 def case_lag():
     rng = np.random.default_rng(404)
     tile_sets = [
-        realistic_set(rng, 16, 6, False, smooth(rng, 2.0, 0.7)),
-        realistic_set(rng, 16, 4, False, smooth(rng, 0.0, 0.7)),
-        realistic_set(rng, 16, 5, True, smooth(rng, 1.0, 0.7)),
+        realistic_set(rng, 16, LAG + 1, False, smooth(rng, 2.0, 0.7)),
+        realistic_set(rng, 16, LAG - 1, False, smooth(rng, 0.0, 0.7)),
+        realistic_set(rng, 16, LAG, True, smooth(rng, 1.0, 0.7)),
     ]
     samples = moderate_samples(rng, 3 * 16 * model.BINS)
     for tile_set in tile_sets:
