@@ -68,3 +68,61 @@ S5   Port skew of 0.2 ns between the clock ports breaks       medium   The func 
      core-to-cfg hold paths that sign off with 20 ps                   path between the clocks, setup and hold, and the            mode, integration notes
                                                                        integration notes state the same 0.2 ns.
 ==== ======================================================== ======== ============================================================ ============================== ==========
+
+Review of the changed plan
+==========================
+
+The specification that came out of the two reviews above (lag per tile,
+toggled events, FIFO of 16, asynchronous resets from synchronized resets)
+was reviewed again in the same way. Cycle models of the tile and lag
+sequencing (20,000 random tile sequences) and of the output credit were
+run as part of it and found sound.
+
+==== ======================================================== ======== ============================================================ ============================== ==========
+Item Failing case                                             Severity Fix                                                          Covered by                     Status
+==== ======================================================== ======== ============================================================ ============================== ==========
+C1   A COMMIT written while the core is in reset gets OKAY    high     COMMIT answers SLVERR while CORE_RESET is 1. STATUS reads    test=core_reset (to be added)  RTL fixed,
+     and is lost, and firmware takes PENDING = 0 as taken              IDLE as 0 during a core reset.                                                              not tested
+C2   No constraint can relax the 40 ps limit of the SRAM      high     Drivers against the pins, the pins listed under              sign-off electrical check      open
+     address pins: the timer keeps the Liberty's limit                 [[timing.macro_pin]], held to the design's 0.5 ns.
+C3   A sticky clear lasts two core cycles, so an event in     medium   The core clears on the first edge of the pulse only.         test=axil (race swept; the     fixed
+     the second cycle is cleared                                                                                                    bench cannot see the cycle)
+C4   Vertical met4 straps cross the macros' met4 signal pins  medium   met4 straps stop short of the macros' north and south edges. sign-off routing and LVS       open
+C5   A table write at the pins when the core reset asserts    medium   Outcome stated: SLVERR, never performed after the reset, a   test=core_reset                passes
+     is performed but answered SLVERR                                  write already at the macro keeps its value.
+C6   At TAPS = 8 the kernel sum wraps in one corner            medium   v is defined modulo 2^20, in the RTL and the model alike.    model tests                    fixed
+C7   "Access after a core reset" and "access in reset"        medium   In reset means the synchronizer's output (CORE_RESET).       test=core_reset                passes
+     contradict each other for one cfg cycle
+C8   A ready that depends on tuser in the tile-start state    medium   s_axis_tready is a register. A sample without tuser gets     test=framing, sign-off timing  passes
+     makes an input-to-output path                                     one ready cycle, a tuser sample none until it may start.
+C9   At L = 0 the read copy could precede the write copy of   medium   The read copy is planned in the gap after the write copy.    no bench case at L = 0         open
+     the same tile
+C10  "The read returns the written value" is wrong for        low      The read returns the value after the write; writes to ID     test=axil                      passes
+     STICKY, COMMIT, TILE_LINES and refused writes                     and STATUS are ignored.
+C11  After backpressure the read-to-port latency exceeds 12   low      The bound is stated for m_axis_tready high; the FIFO drains  test=workload                  passes
+                                                                       in the next gap.
+C12  Lag decreases cost throughput                            low      Stated: one line period per step down.                       test=lag                       passes
+C13  Q, deramp and reramp sum widths unstated or wrong        low      Q modulo 2^30, sums exact at 33 and 37 bits.                 model tests                    fixed
+C14  The phase error table did not add up                     low      Corrected to 2^-11 with the opposite-signed truncations.     model accuracy test            fixed
+C15  SRAM timing rests on a typical-only view                 low      Marked as estimates, 10% derate on the macros.               sign-off timing                open
+==== ======================================================== ======== ============================================================ ============================== ==========
+
+Review of the eight-tap floorplan
+=================================
+
+==== ======================================================== ======== ============================================================ ============================== ==========
+Item Failing case                                             Severity Fix                                                          Covered by                     Status
+==== ======================================================== ======== ============================================================ ============================== ==========
+F1   176 limited SRAM pins: a buf_8 10 um away gives 52 ps,   high     One driver against each pin (38 to 40 ps at ss, estimate),   sign-off electrical check,     open
+     an abutting chain 38 to 40 ps, against 40 ps                      pins listed with the reason.                                 floorplan check
+F2   No met4 strap offset clears the macros' 107 met4 pins    medium   Straps stop short of the macros' north and south edges.      sign-off routing               open
+F3   Channels built as halos hold no rows, so capture flops   medium   Channels hold rows, with a halo of a few microns; the south  floorplan check, electrical    open
+     land 263 um from the dout pins (57 fF)                            strip gets about 120 um.
+F4   Taps left out of the 48% arithmetic (49.0% actual)       medium   Taps counted; core and die stated apart.                     floorplan check (utilization)  open
+F5   The latency figure could be read as 10 or 11 cycles      low      Counted from the cycle of the read at the pins to the cycle  latency script                 open
+                                                                       on m_axis, both included: 11.
+F6   The phasor's reramp data crosses 2.1 mm with no stage    low      The unfold register sits at the reramp; 6.5 to 7 ns of       sign-off timing                open
+                                                                       11.3 ns estimated.
+F7   Orientations of u_phasor and u_lb4 missing; deramp       low      R0 for both; picture redrawn.                                floorplan check                fixed
+     drawn apart from the phasor
+==== ======================================================== ======== ============================================================ ============================== ==========

@@ -385,8 +385,10 @@ Cycle Write side                            Read side
 13    line-buffer write at the macro pins
 ===== ===================================== =====================================
 
-Line-buffer read to output port takes 11 cycles (read at the macro pins in
-cycle 2, on m_axis in cycle 12 when the FIFO is empty), within the bound of
+Line-buffer read to output port takes 11 cycles, counted from the cycle in
+which the read address is at the macro pins (cycle 2) to the cycle in which
+the sample is on m_axis (cycle 12), both included, when the FIFO is empty.
+This is within the bound of
 12, and the interferogram block can align to it by a fixed delay. The bound
 holds while m_axis_tready is high. After m_axis_tready has been low, samples
 wait in the FIFO until the next line gap drains it. From beat to FIFO the
@@ -491,14 +493,16 @@ Floorplan
 =========
 
 Data flows west to east along a middle band, and the eight macros stand in
-three rows of 3, 2 and 3. Three line-buffer macros (u_lb0 to u_lb2) face the
-band from the north, and u_lb3 faces it from the south. The fifth
-line-buffer macro, u_lb4, stands in the middle band beside the rotator, so
-that the nine read buses meet there. The phasor macro stands in the west of
-the band next to the deramp, with band logic above and below it. Its deramp
-data (dout0) leaves the bottom edge and its reramp data (dout1) the top
-edge, and is pipelined east to the reramp. The coefficient macros sit south
-of the kernel. The register file sits along the south edge under its pins.
+three rows of 3, 2 and 3. Three line-buffer macros (u_lb0 to u_lb2, R0) face
+the band from the north, and u_lb3 (MX) faces it from the south. The fifth
+line-buffer macro, u_lb4 (R0), stands in the middle band beside the rotator,
+so that the nine read buses meet there. The phasor macro (R0) stands in the
+west of the band, with the phase generator and the deramp below it and
+band logic above. Its deramp data (dout0) leaves the bottom edge and its
+reramp data (dout1) the top edge, and runs east to the reramp, where the
+quadrant unfold register sits, with no extra stage. The coefficient macros
+(MX) sit south of the kernel. The register file sits along the south edge
+under its pins.
 
 ::
 
@@ -506,9 +510,9 @@ of the kernel. The register file sits along the south edge under its pins.
    +--------------------------------------------------------------------+
    |          [u_lb0 R0]          [u_lb1 R0]          [u_lb2 R0]        |
    |                                                                    |
- W | ingest    [u_phasor]   rotator  [u_lb4]   kernel   reramp   output  | E
-   | phase gen                                                          |
-   | deramp    [u_lb3 MX]          [u_coef0 MX]        [u_coef1 MX]     |
+ W | ingest    [u_phasor R0]  rotator [u_lb4 R0]  kernel  reramp output  | E
+   | phase gen, deramp                                                  |
+   |           [u_lb3 MX]          [u_coef0 MX]        [u_coef1 MX]     |
    |   register file, clock and reset entry, scan ports                 |
    +--------------------------------------------------------------------+
               south: AXI4-Lite, clocks, resets, scan
@@ -516,24 +520,40 @@ of the kernel. The register file sits along the south edge under its pins.
 Utilization counts standard cells, taps and macros over the core area. The
 eight macros (683.1 um by 416.5 um each) take 2.28 mm2. The first synthesis
 at TAPS = 8 gave 0.41 mm2 of cells, and scan, the clock tree and repair add
-about 0.07 mm2, so 48% gives a core near 5.74 mm2 and a die near 2935 um by
-1957 um at 1.5 to 1. A row of three macros with four 60 um channels needs
-2290 um of width, and three rows with four channels need 1490 um of height,
-which leaves about 470 um of rows for the band beside its two macros. The
-outline is derived again from the cell area that the first full pass
-measures.
+about 0.07 mm2. Taps take about 1% of the row area. So 48% gives a core
+near 5.87 mm2, about 2966 um by 1977 um, and the die adds a margin of about
+11 um on every side at 1.5 to 1. A row of three macros with four 60 um
+channels needs 2290 um of width, and three rows with four channels need
+1490 um of height. Of the remaining 490 um of height, the band gets about
+370 um and the south strip for the register file about 120 um, in addition
+to the channels. The floorplan script derives the outline from the netlist's
+cell area, with the scan flops counted at their size, so the first full
+pass fixes it.
+
+The channels between macros and along the core edges hold standard-cell
+rows, with a halo of a few microns around each macro, because the capture
+registers of the read data and the drivers of the address pins must sit at
+the pins. Soft placement blockages keep general logic out of the channel
+mouths.
 
 Macros stay in R0, MX, MY or R180, because their power rings run on met4
 along their left and right sides and only then cross the met5 straps. Each
 keeps a channel of at least 60 um on every side, since it has pins on all
-four edges. The address and mask pins carry a 40 ps transition limit in the
-macro's Liberty that no cell meets at the slow corner. Each is driven by its
-own buffer placed within about 10 um of the pin, the constraints set a
-transition limit there that these drivers meet, and the sign-off
-configuration lists the pins with that reason.
+four edges. The address and mask pins (22 on each macro, 176 in all) carry a
+40 ps transition limit in the macro's Liberty, measured from 10% to 90%. At
+the slow corner a driver abutting the pin gives 38 to 40 ps and one 10 um
+away 42 to 52 ps, so no placement meets the limit with margin. Each pin is
+driven by its own buffer placed against the pin, the constraints hold the
+design to 0.5 ns, the macro's own limit on its other inputs, and the
+sign-off configuration lists these pins with that reason. The figures rest
+on the macro's typical-only view and are estimates.
 
 The power grid follows the chip grid: straps of 1.6 um on met4 (vertical,
 27.14 um pitch) and met5 (horizontal, 27.2 um pitch), met1 rails on the rows,
-and the macros' rings joined to the met5 straps. Signals and clocks route on
+and the macros' rings joined to the met5 straps. Each macro has 107 signal
+pins on met4 along its north and south edges, and no strap offset on the
+27.14 um pitch clears them all, so the met4 straps stop short of every
+macro's north and south edges and the channel rows there take their supply
+from the met1 rails and the straps beside the macro. Signals and clocks route on
 met1 to met4. For the static IR-drop check the grid is fed at the ends of the
 met5 straps on the west and east edges, with 8 mW per macro.

@@ -140,6 +140,7 @@ module coreg_regs
   logic register_write;
   logic set_write;
   logic set_refused;
+  logic commit_refused;
   logic table_refused;
   logic table_request;
   logic table_abort;
@@ -149,6 +150,7 @@ module coreg_regs
   assign register_write = execute & is_write & ~table_hit;
   assign set_write = register_write & set_hit & ~pending;
   assign set_refused = is_write & set_hit & pending;
+  assign commit_refused = is_write & commit_hit & core_in_reset;
   assign table_refused = core_in_reset | ~idle;
   assign table_request = execute & table_hit & ~table_refused;
   assign table_abort = (state == S_TABLE) & core_in_reset;
@@ -165,7 +167,7 @@ module coreg_regs
     if (id_hit) begin
       read_value = ID_VALUE;
     end else if (status_hit) begin
-      read_value = {28'd0, core_in_reset, pending, burst, idle};
+      read_value = {28'd0, core_in_reset, pending, burst, idle & ~core_in_reset};
     end else if (sticky_hit) begin
       read_value = {27'd0, sticky};
     end else if (commit_hit) begin
@@ -263,7 +265,7 @@ module coreg_regs
       if (table_hit) begin
         respond_error = 1'b1;
       end else begin
-        respond_error = ~known | set_refused;
+        respond_error = ~known | set_refused | commit_refused;
         respond_data = read_value;
       end
     end
@@ -307,7 +309,7 @@ module coreg_regs
   // Commit, sticky clear and the table request
   logic commit_write;
 
-  assign commit_write = register_write & commit_hit & write_strobe[0] & write_data[0] & ~pending;
+  assign commit_write = register_write & commit_hit & write_strobe[0] & write_data[0] & ~pending & ~core_in_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
