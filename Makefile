@@ -86,7 +86,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
                    --x-initial unique --x-assign unique -j 4 -Irtl -Itb
 BENCH_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-BENCH_HASH := $(call hash,$(RTL) $(BENCH_FILES) design.json,$(BENCH_VERILATOR) $(PERIOD_NS))
+BENCH_HASH := $(call hash,$(RTL) $(BENCH_FILES) $(sort $(wildcard tests/cases/*/*.hex)) design.json,$(BENCH_VERILATOR) $(PERIOD_NS))
 BENCH_STAMP := $(call stamp,$(BENCH_DIR),$(BENCH_HASH),)
 
 bench: $(BENCH_STAMP)

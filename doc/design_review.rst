@@ -95,7 +95,7 @@ C7   "Access after a core reset" and "access in reset"        medium   In reset 
      contradict each other for one cfg cycle
 C8   A ready that depends on tuser in the tile-start state    medium   s_axis_tready is a register. A sample without tuser gets     test=framing, sign-off timing  passes
      makes an input-to-output path                                     one ready cycle, a tuser sample none until it may start.
-C9   At L = 0 the read copy could precede the write copy of   medium   The read copy is planned in the gap after the write copy.    no bench case at L = 0         open
+C9   At L = 0 the read copy could precede the write copy of   medium   The read copy is planned in the gap after the write copy.    test=lag (fourth tile, L = 0)  passes
      the same tile
 C10  "The read returns the written value" is wrong for        low      The read returns the value after the write; writes to ID     test=axil                      passes
      STICKY, COMMIT, TILE_LINES and refused writes                     and STATUS are ignored.

@@ -126,9 +126,13 @@ def case_lag():
     tile_sets = [
         realistic_set(rng, 16, LAG + 1, False, smooth(rng, 2.0, 0.7)),
         realistic_set(rng, 16, LAG - 1, False, smooth(rng, 0.0, 0.7)),
-        realistic_set(rng, 16, LAG, True, smooth(rng, 1.0, 0.7)),
+        realistic_set(rng, 16, LAG, False, smooth(rng, 1.0, 0.7)),
+        # Lag 0 puts the window at floor(d) of -TAPS/2 - 2 and one more, and
+        # the read side copies this tile's set in the same period as the
+        # write side
+        realistic_set(rng, 16, 0, True, smooth(rng, 1.0 - LAG, 0.7)),
     ]
-    samples = moderate_samples(rng, 3 * 16 * model.BINS)
+    samples = moderate_samples(rng, 4 * 16 * model.BINS)
     for tile_set in tile_sets:
         assert window_floors(tile_set) <= {0, 1}
     return tile_sets, samples, 0
