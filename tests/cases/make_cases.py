@@ -84,9 +84,12 @@ LAG = model.TAPS // 2 + 2
 
 def case_tiles3():
     rng = np.random.default_rng(101)
-    tile_sets = [realistic_set(rng, 16, LAG, index == 2, smooth(rng, 1.0, 0.7))
-                 for index in range(3)]
-    samples = moderate_samples(rng, 3 * 16 * model.BINS)
+    # Each tile has its own line count, so a tile that kept the previous
+    # tile's count would end on the wrong line
+    line_counts = (16, 20, 17)
+    tile_sets = [realistic_set(rng, lines, LAG, index == 2, smooth(rng, 1.0, 0.7))
+                 for index, lines in enumerate(line_counts)]
+    samples = moderate_samples(rng, sum(line_counts) * model.BINS)
     for tile_set in tile_sets:
         assert window_floors(tile_set) <= {0, 1}
     return tile_sets, samples, 0
