@@ -145,9 +145,23 @@ module coreg_output
       store[write_pointer] <= incoming;
     end
     if (store_read) begin
-      {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= oldest;
+      m_axis_tdata <= oldest.data;
     end else if (head_load && push) begin
-      {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= incoming;
+      m_axis_tdata <= incoming.data;
+    end
+  end
+
+  // Head flags, with a reset so that no control output is unknown after it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else if (store_read) begin
+      m_axis_tuser <= oldest.user;
+      m_axis_tlast <= oldest.last;
+    end else if (head_load && push) begin
+      m_axis_tuser <= incoming.user;
+      m_axis_tlast <= incoming.last;
     end
   end
 
