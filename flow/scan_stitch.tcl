@@ -312,7 +312,7 @@ proc buffer_groups {net loads bin most master prefix} {
       set name ${prefix}_$index
       incr index
       set buffer [add_cell $master $name]
-      set branch [add_net $name]
+      set branch [add_net ${name}_out]
       set sum_x 0
       set sum_y 0
       foreach member $group {
@@ -348,7 +348,7 @@ foreach load $loads {
 }
 if {[llength $inverted]} {
   set inverter [add_cell sky130_fd_sc_hd__inv_2 scan_en_inverted]
-  set inverted_net [add_net scan_en_inverted]
+  set inverted_net [add_net scan_en_n]
   [$inverter findITerm A] connect $trunk
   [$inverter findITerm Y] connect $inverted_net
   foreach load $inverted {
@@ -374,6 +374,7 @@ if {$open} {
 }
 puts [join $chain_report \n]
 puts "lockup latches: $lockups"
+check_endpoints 6_scan_stitch
 
 set out [open $pnr_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -21,8 +21,11 @@ name = "shift"
 sdc = ["constraints/coreg_shift.sdc"]
 
 # Memories
+# The kit's LEF has no antenna values on the SRAM inputs, so the layout and
+# sign-off read a copy of it in which each input pin has a gate area
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/pnr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[timing.macro_pin]]
