@@ -161,6 +161,10 @@ dict for {module content} $parsed {
     }
 }
 
+if {$count == 0} {
+    puts "FAIL: no instances read from [join $netlists]"
+    exit 1
+}
 foreach line $offenders { puts $line }
 if {[llength $offenders]} {
     puts "FAIL: [llength $offenders] of $count instances break the qualified cell list"

@@ -38,6 +38,8 @@ expect 1 extra_nand4_liberty tclsh scripts/make_cell_list.tcl -check "$work/extr
 expect 0 good_netlist tclsh scripts/check_cell_list.tcl -lists "$lists" "$cases/good.v"
 expect 1 nand4_netlist tclsh scripts/check_cell_list.tcl -lists "$lists" "$cases/nand4.v"
 expect 1 tree_cell_on_data tclsh scripts/check_cell_list.tcl -lists "$lists" "$cases/tree_on_data.v"
+printf 'module coreg (core_clk);\n  input core_clk;\nendmodule\n' >"$work/empty.v"
+expect 1 empty_netlist tclsh scripts/check_cell_list.tcl -lists "$lists" "$work/empty.v"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,54 @@
+#!/bin/bash
+# Runs one of our own checks and writes its summary line
+#
+# usage: own_check.sh DIR NAME LIMIT COMMAND..
+# The check passes only when COMMAND exits 0 and its verdict says so: a
+# last "PASS: figure" line, or "N passed, 0 failed" with N above 0. The
+# line "NAME | figure | limit | pass" (or FAIL) goes to DIR/NAME.result.
+set -uo pipefail
+
+if [ $# -lt 4 ]; then
+    echo "usage: own_check.sh DIR NAME LIMIT COMMAND.." >&2
+    exit 2
+fi
+dir=$1
+name=$2
+limit=$3
+shift 3
+mkdir -p "$dir"
+log=$dir/$name.log
+rm -f "$dir/$name.result"
+
+"$@" >"$log" 2>&1
+status=$?
+
+verdict=""
+figure=""
+line=$(grep -E '^(PASS|FAIL): ' "$log" | tail -n 1)
+count=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+if [ -n "$line" ]; then
+    verdict=${line%%:*}
+    figure=${line#*: }
+elif [ -n "$count" ]; then
+    read -r passed _ failed _ <<<"$count"
+    figure=$count
+    failing=$(grep -E '^FAIL +[a-z_]+:' "$log" | awk '{ sub(":", "", $2); print $2 }' | paste -s -d ' ')
+    [ -n "$failing" ] && figure="$figure ($failing)"
+    if [ "$passed" -gt 0 ] && [ "$failed" -eq 0 ]; then
+        verdict=PASS
+    else
+        verdict=FAIL
+    fi
+else
+    verdict=FAIL
+    figure="no verdict in the output, exit $status (see $log)"
+fi
+if [ $status -ne 0 ] && [ "$verdict" = PASS ]; then
+    verdict=FAIL
+    figure="$figure, but exit $status"
+fi
+
+result=pass
+[ "$verdict" = PASS ] || result=FAIL
+echo "$name | $figure | $limit | $result" | tee "$dir/$name.result"
+[ "$result" = pass ]
