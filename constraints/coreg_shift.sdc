@@ -62,6 +62,11 @@ set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$cfg -max 16.0 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg -min 0.0 [get_ports cfg_rst_n]
 
+# The synchronizers' first stages still take the reset ports on D, but scan
+# mode bypasses them and the tester holds the resets inactive while it
+# shifts, so that capture feeds nothing. Only its hold check is dropped.
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] -to [all_registers -data_pins]
+
 # Streams
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}]
 set stream_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser}]
