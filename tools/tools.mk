@@ -15,5 +15,9 @@ PNR = $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit
 # Gate-level and four-state simulation
 GATE_SIM = poppy sim --threads $(SIM_THREADS)
 
+# Our own testbenches, with words top=MODULE and cells=yes for the kit's
+# cell models, then sources and plusargs
+SIM_RUN = bash tools/sim.sh threads=$(SIM_THREADS)
+
 # Equivalence of a netlist with the RTL
 EQUIV = bash tools/equiv.sh threads=$(EQUIV_THREADS)
