@@ -7,6 +7,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := synth
 
+# The kit and the flow's platform, where the environment does not give them
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 BUILD := build
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 RTL := rtl/coreg_pkg.sv $(filter-out rtl/coreg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -14,7 +18,7 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 PERIOD_NS := 12.0
 
 include tools/tools.mk
--include flow/flow.mk
+include scripts/own_checks.mk
 
 # hash FILES[,WORDS]: 16 hex digits over the files' names and content and the words
 hash = $(shell { sha256sum $(sort $(1)) 2>/dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
@@ -22,7 +26,7 @@ hash = $(shell { sha256sum $(sort $(1)) 2>/dev/null; echo '$(2)'; } | sha256sum 
 # stamp DIR,HASH,OUTPUTS: the stamp's path, dropped first if an output is missing
 stamp = $(if $(strip $(foreach file,$(3),$(if $(wildcard $(file)),,missing))),$(shell rm -f $(1)/.stamp-$(2)))$(1)/.stamp-$(2)
 
-.PHONY: lib synth bench equiv test ci signoff signoff-design clean-stamps
+.PHONY: lib synth bench equiv equiv-place test ci signoff signoff-design signoff-function signoff-early clean-stamps
 
 # Qualified cell list
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -39,6 +43,7 @@ $(LIB_FILES): $(LIB_STAMP)
 
 $(LIB_STAMP):
 	rm -f $(BUILD)/lib/.stamp-*
+	mkdir -p $(BUILD)/lib
 	tclsh scripts/make_cell_list.tcl -corners "$(CORNERS)" $(BUILD)/lib | tee $(BUILD)/lib/summary.txt
 	touch $@
 
@@ -51,9 +56,7 @@ SYNTH_STAMP := $(call stamp,$(SYNTH_DIR),$(SYNTH_HASH),$(SYNTH_DIR)/coreg.v)
 
 synth: $(SYNTH_STAMP)
 
-# The layout stages go by dates, so the netlist takes its stamp's
-$(SYNTH_DIR)/coreg.v: $(SYNTH_STAMP)
-	touch -r $< $@
+$(SYNTH_DIR)/coreg.v: $(SYNTH_STAMP) ;
 
 $(SYNTH_STAMP): | $(LIB_STAMP)
 	rm -f $(SYNTH_DIR)/.stamp-*
@@ -62,6 +65,9 @@ $(SYNTH_STAMP): | $(LIB_STAMP)
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 	tclsh scripts/check_cell_list.tcl -lists $(BUILD)/lib $(SYNTH_DIR)/coreg.v
 	touch $@
+
+# Layout stages
+-include flow/flow.mk
 
 # Equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_DIR)/coreg.v
@@ -76,6 +82,21 @@ equiv: $(EQUIV_STAMP)
 $(EQUIV_STAMP): | $(if $(filter $(SYNTH_DIR)/coreg.v,$(EQUIV_NETLIST)),$(SYNTH_STAMP))
 	rm -f $(EQUIV_DIR)/.stamp-*
 	$(EQUIV) netlist=$(EQUIV_NETLIST) stages=$(EQUIV_STAGES) lib=$(BUILD)/lib out=$(EQUIV_DIR)
+	touch $@
+
+# Equivalence of the placed netlist, the last of the flow in CI. Its scan
+# flip-flops and chains are inert with scan_en and scan_mode held at 0, and
+# scan_out, which the RTL ties low, is left out on both sides.
+EQUIV_PLACE_DIR := $(BUILD)/equiv_place
+EQUIV_PLACE_HASH := $(call hash,$(RTL) tools/equiv.sh,$(PLACE_HASH) $(SYNTH_HASH))
+EQUIV_PLACE_STAMP := $(call stamp,$(EQUIV_PLACE_DIR),$(EQUIV_PLACE_HASH),)
+
+equiv-place: $(EQUIV_PLACE_STAMP)
+
+$(EQUIV_PLACE_STAMP): $(PLACE_STAMP) | $(SYNTH_STAMP)
+	rm -f $(EQUIV_PLACE_DIR)/.stamp-*
+	$(EQUIV) netlist=$(PNR_DIR)/7_place.v stages=$(SYNTH_DIR)/stages lib=$(BUILD)/lib out=$(EQUIV_PLACE_DIR) \
+	    hold=scan_en,scan_mode drop=scan_out
 	touch $@
 
 # Testbench in Verilator, as the sign-off runs it: one build, then every run
@@ -116,16 +137,38 @@ test: lib
 	bash tests/cell_list.sh $(BUILD)/lib
 
 # Sign-off, after the layout stages of flow/flow.mk where it is present
-CI_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-place)
 SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final)
+SIGNOFF_JOBS ?= 6
 
 signoff-design:
 	signoff run signoff/coreg.toml --only lock,design --out $(BUILD)/signoff_design
 
-ci: test synth equiv signoff-design $(CI_FLOW_TARGETS)
+signoff-function:
+	signoff run signoff/coreg.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(SIGNOFF_JOBS)
+
+signoff-early: pnr-place
+	signoff run signoff/coreg.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
 signoff: lib synth $(SIGNOFF_FLOW_TARGETS)
 	signoff run signoff/coreg.toml
+
+# Continuous integration
+#
+# The steps run in this order and CI stops at the first that fails. Each
+# ends on a line with its result and time, which the CI script counts.
+ci_step = @start=$$(date +%s); echo "ci: $(1)"; \
+	if $(2); then echo "ci step passed: $(1), $$(($$(date +%s) - start)) s"; \
+	else echo "ci step FAILED: $(1), $$(($$(date +%s) - start)) s"; exit 1; fi
+
+ci:
+	$(call ci_step,script tests,$(MAKE) --no-print-directory test)
+	$(call ci_step,model tests,python3 -m pytest -q model/)
+	$(call ci_step,bench coverage and mutants,$(MAKE) --no-print-directory signoff-function)
+	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
+	$(call ci_step,layout to placement,$(MAKE) --no-print-directory pnr-place)
+	$(call ci_step,equivalence of the placed netlist,$(MAKE) --no-print-directory equiv-place)
+	$(call ci_step,early sign-off,$(MAKE) --no-print-directory signoff-early)
+	$(call ci_step,floorplan and scan check,$(MAKE) --no-print-directory pnr-check)
 
 clean-stamps:
 	rm -f $(BUILD)/*/.stamp-*

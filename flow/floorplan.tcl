@@ -168,6 +168,46 @@ dict for {role place} $macro_plan {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
+# Macro legality
+#
+# Every SRAM must be fixed, inside the core, on the manufacturing grid, in
+# an orientation that the power grid's SRAM rings take, and clear of the
+# keep-out of the others.
+set grid [[$db getTech] getManufacturingGrid]
+set halo [dbu $macro_halo]
+set core [$block getCoreArea]
+set faults {}
+set placed {}
+dict for {role inst} $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  lassign [$inst getOrigin] x y
+  if {![$inst isFixed]} {
+    lappend faults "$name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "$name leaves the core"
+  }
+  if {$grid > 0 && ($x % $grid || $y % $grid)} {
+    lappend faults "$name is off the manufacturing grid"
+  }
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
+    lappend faults "$name stands in [$inst getOrient]"
+  }
+  foreach other $placed {
+    set near [$other getBBox]
+    if {[$box xMin] < [$near xMax] + $halo && [$near xMin] < [$box xMax] + $halo &&
+        [$box yMin] < [$near yMax] + $halo && [$near yMin] < [$box yMax] + $halo} {
+      lappend faults "$name within the keep-out of [$other getName]"
+    }
+  }
+  lappend placed $inst
+}
+if {[llength $faults]} {
+  error "illegal macro placement: [join $faults {, }]"
+}
+
 # Taps and the keep-out around the macros
 tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -388,4 +428,5 @@ foreach row {north south} {
 }
 
 report_design_area
+check_endpoints 1_floorplan
 save_stage 1_floorplan

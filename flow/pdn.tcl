@@ -34,4 +34,9 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
+# Supplies
+check_supply_pins
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 save_stage 2_pdn

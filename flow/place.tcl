@@ -42,6 +42,13 @@ if {$place_step eq "global"} {
   optimize_mirroring
   check_placement -verbose
 
+  # Supplies and constraints
+  global_connect
+  check_supply_pins
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+  check_endpoints 7_place
+
   # Reports
   estimate_parasitics -placement
   report_design_area

@@ -97,7 +97,15 @@ set block [ord::get_db_block]
 if {![info exists clock_tree_built]} {
   set clock_tree_built 0
 }
+
+# The timer drops a constraint whose objects the design lacks with only a
+# warning, so any warning while the constraints are read stops the stage.
+utl::teeStringBegin
 read_sdc $sdc_file
+set sdc_warnings [regexp -all -inline -line {^\[WARNING .*$} [utl::teeStringEnd]]
+if {[llength $sdc_warnings]} {
+  error "[llength $sdc_warnings] warnings while reading $sdc_file:\n[join $sdc_warnings \n]"
+}
 unset_case_analysis [get_ports scan_en]
 
 # Parasitics estimates
@@ -132,6 +140,60 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 if {$design_db ne ""} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Unconstrained endpoints
+#
+# The timer also lists an endpoint that only a set_max_delay from an
+# asynchronous port bounds, such as a reset synchronizer's first stage, so
+# an endpoint counts only if it has no setup slack either.
+proc check_endpoints {stage} {
+  set report $::pnr_dir/reports/${stage}_endpoints.rpt
+  file mkdir [file dirname $report]
+  check_setup -verbose -unconstrained_endpoints > $report
+  set in [open $report r]
+  set lines [split [read $in] \n]
+  close $in
+  set bounded 0
+  set open {}
+  foreach line $lines {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set object [get_pins -quiet $pattern]
+    if {$object eq ""} {
+      set object [get_ports -quiet $pattern]
+    }
+    if {$object ne "" && [get_property $object slack_max] ne "INF"} {
+      incr bounded
+    } else {
+      lappend open $name
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] unconstrained endpoints: [join [lrange $open 0 19] {, }]"
+  }
+  puts "unconstrained endpoints: none, $bounded bounded by a path delay alone"
+}
+
+# Supply pins
+#
+# The grid check passes a cell whose supply pins are on no net at all, so
+# every supply pin is held to a net of its kind here.
+proc check_supply_pins {} {
+  set open {}
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins unconnected: [join [lrange $open 0 19] {, }]"
+  }
 }
 
 # Stage output
