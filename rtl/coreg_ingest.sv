@@ -68,7 +68,9 @@ module coreg_ingest
   localparam logic [7:0] LAST_BIN = 8'(BINS - 1);
   localparam logic [3:0] GAP_START = 4'(GAP - 1);
   localparam logic [3:0] PLAN_POINT = 4'(GAP / 2);
-  localparam logic [3:0] DRAIN_START = 4'(GAP - 1);
+  // The datapath clock must run until the last line-buffer write has reached
+  // its macro, 14 cycles after the beat
+  localparam logic [3:0] DRAIN_START = 4'd15;
   localparam logic [4:0] CREDITS = 5'(FIFO_DEPTH);
   localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(SLOTS - 1);
 
@@ -110,6 +112,8 @@ module coreg_ingest
   logic [7:0]           beat_bin;
   logic                 period_done;
   logic                 ready_next;
+  logic                 tlast_wrong;
+  logic                 tuser_stray;
   logic                 framing;
 
   assign pending = commit_req ^ commit_ack;
@@ -122,7 +126,9 @@ module coreg_ingest
   assign period_done = beat & (beat_bin == LAST_BIN);
 
   // The engine counts bins itself, so a wrong tlast or a stray tuser is only flagged
-  assign framing = input_beat & ((s_axis_tlast != (beat_bin == LAST_BIN)) | (s_axis_tuser & ((beat_bin != 8'd0) | (write_line != '0))));
+  assign tlast_wrong = s_axis_tlast != (beat_bin == LAST_BIN);
+  assign tuser_stray = s_axis_tuser & ((beat_bin != 8'd0) | (write_line != '0));
+  assign framing = input_beat & (tlast_wrong | tuser_stray);
 
   // Tile start
   logic tile_start;

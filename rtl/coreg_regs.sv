@@ -102,6 +102,7 @@ module coreg_regs
   logic [1:0] seed_index;
   logic       seed_high;
   logic [SEED_BITS-1:0] seed_value;
+  logic [31:0] seed_word;
 
   assign id_hit = address == ID_WORD;
   assign status_hit = address == STATUS_WORD;
@@ -127,6 +128,8 @@ module coreg_regs
       default: seed_value = '0;
     endcase
   end
+
+  assign seed_word = seed_high ? 32'(seed_value[39:32]) : seed_value[31:0];
 
   // Byte strobes
   logic [31:0] strobe_mask;
@@ -158,10 +161,6 @@ module coreg_regs
 
   // Register read
   logic [31:0] read_value;
-
-  logic [31:0] seed_word;
-
-  assign seed_word = seed_high ? 32'(seed_value[39:32]) : seed_value[31:0];
 
   always_comb begin
     if (id_hit) begin
