@@ -16,6 +16,13 @@ module coreg_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_n = scan_mode ? rst_port_n : stage2;
+  // A kit mux, so that synthesis adds no consensus term through which the
+  // raw port would reach the resets while scan_mode is 0
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_port_n),
+    .S(scan_mode),
+    .X(rst_n)
+  );
 
 endmodule
