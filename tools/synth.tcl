@@ -53,11 +53,11 @@ read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 # layout room for its wires for about 1.5% more cells
 set_timing_derate -late 1.10
 
-# Instantiated clock gates and the SRAMs stay as placed. The wrappers name
-# them u_cell and u_sram.
+# Instantiated clock gates, reset bypass muxes and the SRAMs stay as
+# placed. The wrappers name them u_cell, u_bypass and u_sram.
 set kept {}
-foreach instance [get_cells -hierarchical {*u_cell *u_sram}] {
-    if {[regexp "^(sky130_fd_sc_hd__sdlclkp_\\d+|$sram)\$" [get_property $instance ref_name]]} {
+foreach instance [get_cells -hierarchical {*u_cell *u_sram *u_bypass}] {
+    if {[regexp "^(sky130_fd_sc_hd__sdlclkp_\\d+|sky130_fd_sc_hd__mux2_1|$sram)\$" [get_property $instance ref_name]]} {
         lappend kept $instance
     }
 }
