@@ -51,3 +51,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread."
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "The one scan chain that passes from core_clk to cfg_clk does so through a lockup latch, so that the shift does not race between the two trees."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "Every register and table word is 32 bits wide and written with byte strobes, so address bits 1:0 are ignored, as the interface states."
