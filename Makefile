@@ -149,8 +149,13 @@ signoff-function:
 signoff-early: pnr-place
 	signoff run signoff/coreg.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
+# The whole sign-off, then the project's own checks, which run whatever the
+# command's verdict was; the target fails if either fails
 signoff: lib synth $(SIGNOFF_FLOW_TARGETS)
-	signoff run signoff/coreg.toml
+	status=0; \
+	signoff run signoff/coreg.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # Continuous integration
 #
