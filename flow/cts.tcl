@@ -33,6 +33,7 @@ proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+set sram_leaves {}
 foreach iterm $sram_clocks {
   set macro [$iterm getInst]
   regsub {u_sram$} [$macro getName] "" wrapper
@@ -55,6 +56,7 @@ foreach iterm $sram_clocks {
     error "no leaf clock for [$macro getName]/[[$iterm getMTerm] getName]"
   }
   $iterm connect [lindex $best 1]
+  lappend sram_leaves [[lindex $best 1] getName]
 }
 
 # Constraints with the tree
@@ -65,6 +67,64 @@ set clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# Leaves with an SRAM
+#
+# A leaf buffer is sized for its registers alone. The SRAM pin and its wire
+# came on top, up to twice the load, and the capture registers beside the
+# macro then saw 170 ps at the typical corner, against 150 allowed and
+# 110 elsewhere in the tree. Each such buffer is sized up within its own
+# family until its registers are no slower than the worst register clock
+# pin on the other leaves, which also keeps its delay near the one that the
+# tree was balanced with.
+proc register_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets $net]] {
+    if {[get_property $pin direction] eq "input" && [get_property [get_cells -of_objects $pin] ref_name] ne $::sram} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set sram_leaves [lsort -unique $sram_leaves]
+set tree_slew 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_full_name [get_nets -of_objects $pin]] ni $sram_leaves} {
+    set tree_slew [expr {max($tree_slew, [get_property $pin slew_max])}]
+  }
+}
+foreach leaf $sram_leaves {
+  set driver ""
+  foreach iterm [[$block findNet $leaf] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set before [register_slew $leaf]
+  set master [[$driver getMaster] getName]
+  if {$before > $tree_slew} {
+    # Larger cells of the same logic: the driver's own family first, then
+    # the clock buffers or clock inverters, where a family such as
+    # clkinvlp ends at a drive of 4
+    set kind [expr {[string match *inv* $master] ? "clkinv" : "clkbuf"}]
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set larger {}
+    foreach cell [get_lib_cells [list */[regsub {_\d+$} $master _]* */sky130_fd_sc_hd__${kind}_*]] {
+      set name [get_name $cell]
+      if {[regexp {lp_|lpflow} $name] && ![string match [regsub {_\d+$} $master _]* $name]} continue
+      if {[get_property $cell area] > $area} {
+        lappend larger [list [get_property $cell area] $name]
+      }
+    }
+    foreach candidate [lsort -real -index 0 -unique $larger] {
+      replace_cell [$driver getName] [lindex $candidate 1]
+      if {[register_slew $leaf] <= $tree_slew} break
+    }
+  }
+  puts [format "SRAM leaf %s: %s to %s, slew %.3f to %.3f ns (tree %.3f)" $leaf $master \
+    [[$driver getMaster] getName] $before [register_slew $leaf] $tree_slew]
+}
 
 # Balance between the clocks
 #

@@ -48,7 +48,7 @@ set edits [setting ECO_EDITS ""]
 if {$edits ne ""} {
   source $edits
 } else {
-  repair_design
+  repair_design_all_modes
   repair_timing -setup -hold -hold_margin 0.05
 }
 
@@ -98,11 +98,19 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $moved] cells new or moved, $rerouted nets rerouted"
 
 global_route -end_incremental
-repair_antennas -iterations 5 -ratio_margin 30
+
+# Antennas
+#
+# Unlike the routing stage, the repair keeps no margin here. Every net that
+# is not rerouted keeps its detailed wires, and a margin made the repair add
+# diodes and load gates to some 400 legal nets after timing repair.
+repair_antennas -iterations 5
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc $report_dir/eco_drc.rpt -verbose 1
 filler_placement $fill_cells
 check_placement -verbose
-check_antennas -report_file $report_dir/eco_antenna.rpt
+if {[check_antennas -report_file $report_dir/eco_antenna.rpt]} {
+  error "antenna violations after the ECO, see $report_dir/eco_antenna.rpt"
+}
 
 save_stage 10_eco

@@ -115,9 +115,10 @@ $(ECO_STAMP): $(ROUTE_STAMP)
 	$(call pnr_stage,flow/eco.tcl,10_eco,$(PNR_DIR)/9_route.odb,ECO_EDITS=$(ECO_EDITS))
 	touch $@
 
-# Hand-off views from the last database, the ECO's where one was run
-PNR_FINAL_DB = $(if $(wildcard $(PNR_DIR)/10_eco.odb),$(PNR_DIR)/10_eco.odb,$(PNR_DIR)/9_route.odb)
-PNR_FINAL_FROM := $(if $(wildcard $(PNR_DIR)/10_eco.odb),$(ECO_HASH) $(ECO_STAMP),$(ROUTE_HASH) $(ROUTE_STAMP))
+# Hand-off views from the ECO's database, which every run goes through, so
+# that the same files always give the same layout
+PNR_FINAL_DB = $(PNR_DIR)/10_eco.odb
+PNR_FINAL_FROM := $(ECO_HASH) $(ECO_STAMP)
 PNR_FINAL_DIR = $(PNR_DIR)/final
 FINAL_HASH := $(call hash,flow/final.tcl $(PNR_RC_RULES),$(firstword $(PNR_FINAL_FROM)))
 FINAL_STAMP := $(call stamp,$(PNR_DIR),11_final-$(FINAL_HASH),\

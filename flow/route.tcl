@@ -20,7 +20,7 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/conge
 # Repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_all_modes
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental

@@ -66,6 +66,21 @@ regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text
 set sram_lib $view_dir/${sram}_TT_1p8V_25C.lib
 write_if_changed $sram_lib $text
 
+# Run-time cell view
+#
+# The kit's LEF gives the diode's pin a gate area (0.43 um2) besides its
+# diffusion, which the sign-off view of the cells does not. Each diode then
+# counted as nearly three D pins of gate, and the router and the antenna
+# repair passed nets with a diode that sign-off failed. The copy drops it.
+set in [open $cell_lef r]
+set text [read $in]
+close $in
+if {![regsub {(\n\s*PIN DIODE\s+DIRECTION INPUT ;\s+USE SIGNAL ;)\n\s*ANTENNAGATEAREA [0-9.]+ ;} $text {\1} text]} {
+  error "no gate area on the diode pin in $cell_lef"
+}
+set cell_lef $view_dir/[file tail $cell_lef]
+write_if_changed $cell_lef $text
+
 # Timing views
 define_corners {*}[dict keys $corner_libs]
 dict for {corner lib} $corner_libs {
@@ -108,6 +123,19 @@ if {[llength $sdc_warnings]} {
 }
 unset_case_analysis [get_ports scan_en]
 
+# Electrical repair in every mode
+#
+# With scan_mode held at 0 the timer gives the nets behind it (the SRAM
+# chip-select hold and the reset bypass) no transition, so repair left one
+# inverter driving them across the die at 0.8 ns. Sign-off holds every net
+# to the slew limit in either value, so the case analysis is lifted while
+# repair_design runs.
+proc repair_design_all_modes {args} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
 # Parasitics estimates
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
@@ -117,6 +145,11 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 # drive-16 clock cells are kept for the clock tree.
 set clock_only_cells [list sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16]
 set_dont_use $clock_only_cells
+
+# and2_0 breaks rule npc.2 (nitride poly cut spacing, 0.27 um) beside about
+# a dozen common cells, whose cut comes within that of its own at the shared
+# edge; synthesis leaves it out for the same reason, so repairs do too
+set_dont_use sky130_fd_sc_hd__and2_0
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
 set fill_cells [list sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 \
