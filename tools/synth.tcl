@@ -25,11 +25,16 @@ read_lef $kit/sky130_sram_macros/lef/$sram.lef
 # Cells left to other steps
 #
 # The strong clock buffers are qualified for the clock tree only, and the
-# probe and spare cells are placed by hand if at all.
+# probe and spare cells are placed by hand if at all. and2_0 stays out for
+# the layout: its nitride poly cut lies 0.1 to 0.2 um from its left edge,
+# and beside a dozen common cells (buf_1, o21ai_0, decap_12 and more) the
+# gap to theirs is under the 0.27 um of rule npc.2; and2_1 is its twin
+# without that shape. The layout's repairs leave it out too.
 set in [open $lib_dir/cells_clock_tree.txt r]
 set tree_only [split [string trim [read $in]] \n]
 close $in
-set_dont_use [concat $tree_only {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__macro_sparecell}]
+set_dont_use [concat $tree_only {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__macro_sparecell
+    sky130_fd_sc_hd__and2_0}]
 
 # Sources, the package first
 set sources [glob rtl/*.sv]
