@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each row below is a fault
+The plan was reviewed before design work in separate reviews that had no
+part in writing it and saw only the requirements and the plan. Each row below is a fault
 that was shown with a concrete failing case, the fix now in the
 specification, and the bench run or flow run that covers it. Bench runs are
 named by their plusargs (``test=NAME``). The status column says what the last
@@ -19,7 +19,7 @@ R1   TAPS 6, L 5, N 1500: output lines 1495 to 1499 need       high     The read
      input lines that never come; one polynomial context                a tile are produced during the next tile's first L lines.    with different polynomials,
      can't serve both sides at a boundary; lines 0 and 1                Taps outside 0 to N-1 are zero, outputs with m < 0 are not   sample by sample), FIGURE
      mix the previous tile; a flush per tile costs 272.9                produced, and only the burst's last tile is flushed.         line_cycles across a tile
-     cycles a line                                                                                                                    boundary
+     cycles a line                                                                                                                   boundary
 R2   Engine stopped after reset, firmware writes a            high     Table owners are clocked while the engine runs or a table    test=tables
      coefficient: the gated owner never sees the request,              request is pending. The handshake, bridge, commit and status
      B channel hangs; gated register groups miss status                bits are not gated.
@@ -27,9 +27,9 @@ R3   A: cfg reset alone clears the request toggle while the   high     Both ends
      core's copy stays 1, so word 0 is written mid-tile.               with either domain. An access outstanding when the core      test=core_reset
      B: core reset alone with an access outstanding: SLVERR            enters reset answers SLVERR and is never performed.
      at cfg, then written anyway after the reset
-R4   Asynchronous reset assertion: capture flops in reset     high     Each synchronizer asserts and releases on its own clock     test=core_reset,
-     while tready is still high at the neighbour                       edge. The bench counts a transfer only where ready was high test=cfg_reset
-                                                                       at the edge, and resets between edges mid-traffic.
+R4   Asynchronous reset assertion: capture flops in reset     high     Each synchronizer asserts and releases on its own clock      test=core_reset,
+     while tready is still high at the neighbour                       edge. The bench counts a transfer only where ready was       test=cfg_reset
+                                                                       high at the edge, and resets between edges mid-traffic.
 R5   A: tuser between the low and high seed words tears a     high     Commit bit: the write side copies the set only when it is    test=commit
      seed. B: a stalled gap reseeds before tuser is seen,              committed, and holds tready low until then. Accumulators
      so line 0 uses the old tile's k and t_ref                         reseed when bin 0 is accepted.
@@ -54,18 +54,18 @@ A second reading of the plan, with nothing run, gave five more cases.
 ==== ======================================================== ======== ============================================================ ============================== ==========
 Item Failing case                                             Severity Fix                                                          Covered by                     Status
 ==== ======================================================== ======== ============================================================ ============================== ==========
-S1   The commit clear is a one-cycle core_clk pulse. A        high     Every event that crosses is a level that stays until the     test=commit (odd stall
+S1   The commit clear is a one-cycle core_clk pulse. A        high     Every event that crosses is a level that stays until the     test=commit (odd stall         fixed
      one-cycle stall flips the edge parity, cfg_clk misses             other side has acted: commit as request and acknowledge      before a tile start)
      the pulse, and the next tile runs with the old set                toggles, sticky bits kept as levels in the core.
-S2   Registers reset at a clock edge, but gated groups get    high     Every register that needs a reset takes the synchronized     four-state simulation after
+S2   Registers reset at a clock edge, but gated groups get    high     Every register that needs a reset takes the synchronized     four-state simulation after    fixed
      no edge during reset and keep old or random values                reset on its asynchronous pin, so a closed gate does not     reset, gate-level runs from
                                                                        block it. A port reset lasts at least four cycles.           random starts
-S3   Tile T needs L = 6 and tile T+1 L = 5: in input line 5   high     L is part of each tile's set. Before a tile with a smaller   test=lag
+S3   Tile T needs L = 6 and tile T+1 L = 5: in input line 5   high     L is part of each tile's set. Before a tile with a smaller   test=lag                       fixed
      of T+1 the read side owes two lines and loses one                 lag, L_prev - L_new flush periods run with tready low.
-S4   Core reset alone mid-tile: the next sample is mid-line   medium   After a core reset the ingest accepts and discards samples  test=core_reset
+S4   Core reset alone mid-tile: the next sample is mid-line   medium   After a core reset the ingest accepts and discards samples   test=core_reset                fixed
      with tuser 0, and the stream hangs or is misplaced                until one has tuser, then applies the commit check.
-S5   Port skew of 0.2 ns between the clock ports breaks       medium   The func constraints add 0.2 ns to the uncertainty of every sign-off timing of the func
-     core-to-cfg hold paths that sign off with 20 ps                   path between the clocks, setup and hold, and the            mode, integration notes
+S5   Port skew of 0.2 ns between the clock ports breaks       medium   The func constraints add 0.2 ns to the uncertainty of        sign-off timing of the func    fixed
+     core-to-cfg hold paths that sign off with 20 ps                   every path between the clocks, setup and hold, and the       mode, integration notes
                                                                        integration notes state the same 0.2 ns.
 ==== ======================================================== ======== ============================================================ ============================== ==========
 
@@ -81,8 +81,8 @@ run as part of it and found sound.
 ==== ======================================================== ======== ============================================================ ============================== ==========
 Item Failing case                                             Severity Fix                                                          Covered by                     Status
 ==== ======================================================== ======== ============================================================ ============================== ==========
-C1   A COMMIT written while the core is in reset gets OKAY    high     COMMIT answers SLVERR while CORE_RESET is 1. STATUS reads    test=core_reset (to be added)  RTL fixed,
-     and is lost, and firmware takes PENDING = 0 as taken              IDLE as 0 during a core reset.                                                              not tested
+C1   A COMMIT written while the core is in reset gets OKAY    high     COMMIT answers SLVERR while CORE_RESET is 1. STATUS reads    test=core_reset                fixed
+     and is lost, and firmware takes PENDING = 0 as taken              IDLE as 0 during a core reset.
 C2   No constraint can relax the 40 ps limit of the SRAM      high     Drivers against the pins, the pins listed under              sign-off electrical check      open
      address pins: the timer keeps the Liberty's limit                 [[timing.macro_pin]], held to the design's 0.5 ns.
 C3   A sticky clear lasts two core cycles, so an event in     medium   The core clears on the first edge of the pulse only.         test=axil (race swept; the     fixed

@@ -17,6 +17,14 @@ and registers are given in the companion document "coreg: interface".
 This document is the reference for the RTL, the reference model and the
 testbench.
 
+Status
+======
+
+RTL freeze: the RTL (``rtl/``) is frozen at commit 5786b96. A later change
+to it names the sign-off report line, review finding or failing test that
+asks for it. The outline below is derived from the cell area of that RTL
+("Outline at RTL freeze").
+
 Normal operation
 ================
 
@@ -518,17 +526,39 @@ under its pins.
               south: AXI4-Lite, clocks, resets, scan
 
 Utilization counts standard cells, taps and macros over the core area. The
-eight macros (683.1 um by 416.5 um each) take 2.28 mm2. The first synthesis
-at TAPS = 8 gave 0.41 mm2 of cells, and scan, the clock tree and repair add
-about 0.07 mm2. Taps take about 1% of the row area. So 48% gives a core
-near 5.87 mm2, about 2966 um by 1977 um, and the die adds a margin of about
-11 um on every side at 1.5 to 1. A row of three macros with four 60 um
-channels needs 2290 um of width, and three rows with four channels need
-1490 um of height. Of the remaining 490 um of height, the band gets about
-370 um and the south strip for the register file about 120 um, in addition
-to the channels. The floorplan script derives the outline from the netlist's
-cell area, with the scan flops counted at their size, so the first full
-pass fixes it.
+eight macros (683.1 um by 416.5 um each) take 2.28 mm2. A row of three
+macros with four 60 um channels needs 2290 um of width, and three rows with
+four channels need 1490 um of height; the band and the south strip for the
+register file share the rest of the height.
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at commit 5786b96 (see Status). Its synthesis at the
+specification's clock gives 40,127 cells and 415,363 um2 of standard
+cells. Every flip-flop becomes its scan twin after the floorplan, so the
+floorplan counts each at its twin's size: 458,806 um2 of cells, with
+2,276,308 um2 of macros. A tap takes one site in 28 um of row, a share t
+of 0.0164 of the row area outside the macros, so 48% starting utilization
+calls for a core of
+
+    (cells + (1 - t) x macros) / (0.48 - t) = 5.82 mm2.
+
+At 1.5 to 1, with a die-to-core margin of 22 sites (10.12 um, rounded to
+10.27 um by the whole number of sites) on the west and east sides and 4
+rows (10.88 um) on the south and north, the floorplan script takes the row
+count that comes nearest 48%:
+
+============================ ================================
+die                          2982.48 um by 1988.32 um (1.5:1)
+core                         2961.94 um by 1966.56 um, 5.82 mm2
+rows                         723 rows of 6439 sites
+starting utilization         48.0%
+============================ ================================
+
+The layout is placed and routed at this outline (run r05). The script
+derives it from the netlist each run, so the outline moves only when the
+frozen RTL's synthesis does.
 
 The channels between macros and along the core edges hold standard-cell
 rows, with a halo of a few microns around each macro, because the capture
