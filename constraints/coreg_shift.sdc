@@ -56,16 +56,20 @@ set_input_delay {*}$core -min 0.0 $scan_in
 set_output_delay {*}$core -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
-# In scan mode the reset ports drive the registers' clear pins directly
-set_input_delay {*}$core -max 16.0 [get_ports core_rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
-set_input_delay {*}$cfg -max 16.0 [get_ports cfg_rst_n]
-set_input_delay {*}$cfg -min 0.0 [get_ports cfg_rst_n]
-
-# The synchronizers' first stages still take the reset ports on D, but scan
-# mode bypasses them and the tester holds the resets inactive while it
-# shifts, so that capture feeds nothing. Only its hold check is dropped.
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] -to [all_registers -data_pins]
+# Reset ports
+#
+# In scan mode the reset ports reach the registers' clear pins through the
+# bypass muxes, and the synchronizers' first stages still take them on D.
+# The test protocol changes a reset only while both clocks are stopped and
+# holds it inactive through shift and capture, so the ports are
+# asynchronous here as in the func mode: each route is bounded to one
+# period of its clock without the clock latency, and hold is not checked,
+# since no clock edge comes near a reset change. This replaces a timing
+# against the tester's clock that left the first stage's hold at -0.049 ns
+# (fast corner) and could not be met without holding the port's capture.
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 24.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # Streams
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}]

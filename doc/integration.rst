@@ -57,7 +57,9 @@ goes through a two-stage synchronizer, so the engine leaves reset two
 cycles after the port rises. A core reset alone aborts both streams. After
 it the engine discards input samples until one with tuser arrives, so the
 focusing block need not be reset with it. In scan mode the ports drive the
-registers' resets directly.
+registers' resets directly; the tester changes a reset only while both
+clocks are stopped and holds it inactive through shift and capture, and
+the shift constraints time the reset ports as asynchronous on that basis.
 
 Pins and grid
 =============
