@@ -1,0 +1,29 @@
+====
+Runs
+====
+
+One row for each run that decided something; its record is the file
+named in the first column. WNS and TNS are setup at ss_100C_1v60, hold at
+ff_n40C_1v95, in ns, from the flow's own timing at the stage reached
+unless the row says sign-off. Overflow is global-route tracks over the
+adjusted capacity; DRC is the router's count after detailed routing, or
+sign-off's deck where it says so. Area is standard-cell area.
+
+============================ ================ ======== ======== ======= ==================== =============== ============
+Run                          Stage reached    WNS      TNS      Hold    Overflow             DRC             Area (um2)
+============================ ================ ======== ======== ======= ==================== =============== ============
+r01-first-synthesis          synthesis        +0.045   0        --      --                   --              not recorded
+                             (TAPS = 8)       (est.)
+r02-placement                global placement -0.221   -0.622   --      2,448                --              not recorded
+r03-clock-tree               clock tree       not      not      --      --                   --              not recorded
+                                              recorded recorded
+r04-first-signoff            GDS, sign-off    +0.216   0        +0.089  not recorded         router 0;       not recorded
+                                                                                             deck 6 (npc.2)
+r05-full-pass (flow)         GDS              +0.325   0        +0.114  1,268 (all edges     router 0        621,450
+                                                                        with free tracks)
+r05-full-pass (sign-off)     sign-off         +0.529   0        +0.108  --                   deck 0          621,450
+============================ ================ ======== ======== ======= ==================== =============== ============
+
+Synthesis of the frozen RTL (r05): 40,127 cells, 415,363 um2, +0.04 ns by
+the synthesis estimate. r04's sign-off setup figure is left out: that run's netlist could not be
+read by half of the checks (see its record).
