@@ -92,4 +92,5 @@ Weakness found by the mutants: mutant 28 (``~idle`` stuck at 0 in the
 table port's refuse term) survives. The register file refuses a table
 access while the engine runs, so the table port refuses only an access
 that meets a tile start in the few cycles its request takes to cross; no
-bench run times a table access onto a tile start. The bench needs that run.
+bench run timed a table access onto a tile start. The tables run now does
+(see r06).

@@ -22,6 +22,7 @@ r04-first-signoff            GDS, sign-off    +0.216   0        +0.089  not reco
 r05-full-pass (flow)         GDS              +0.325   0        +0.114  1,268 (all edges     router 0        621,450
                                                                         with free tracks)
 r05-full-pass (sign-off)     sign-off         +0.529   0        +0.108  --                   deck 0          621,450
+r06-signoff-pass             SIGNOFF PASS     +0.529   0        +0.108  --                   deck 0          621,450
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL (r05): 40,127 cells, 415,363 um2, +0.04 ns by
