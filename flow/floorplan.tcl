@@ -39,9 +39,9 @@ foreach inst [$block getInsts] {
 # the core outside the macros, so the core must be
 #   (cells + (1 - t) * macros) / (0.48 - t)
 # We keep a margin of 4 rows and 22 sites, make the die 1.5 times as wide
-# as it is high, and take the row count that comes nearest 48%. The first
-# full netlist, with 0.46 mm2 of cells (scan twins counted) and 2.28 mm2
-# of macros, gives a die of 2978 by 1986 um.
+# as it is high, and take the row count that comes nearest 48%. The 6-tap
+# netlist, with 0.42 mm2 of cells (scan twins counted) and 1.99 mm2 of
+# macros, gives a die of 2803 by 1869 um.
 set utilization 0.48
 set aspect 1.5
 set row_height 2.72
@@ -94,20 +94,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Macros
 #
-# Data flows west to east along the middle band, and the macros stand in
-# three columns and in rows of three, two and three. The north row (u_lb0
-# to u_lb2) shows its port 0 pins (bottom edge) to the band, and the south
-# row (u_lb3, u_coef0, u_coef1) is mirrored to do the same. In the band,
-# u_phasor stands under u_lb0 and u_lb4 under u_lb1, with the rotator
-# between them where the nine read buses meet, the kernel east of u_lb4 and
-# the reramp under u_lb2. The phasor reads deramp data from its bottom edge
-# and reramp data from its top edge.
+# Data flows west to east along the middle band, and the seven macros stand
+# in three columns and in rows of three, one and three. The north row
+# (u_lb0 to u_lb2) shows its port 0 pins (bottom edge) to the band, and the
+# south row (u_lb3, u_coef0, u_coef1) is mirrored to do the same. In the
+# band, u_phasor stands under u_lb0 at the west end, beside the ingest and
+# the deramp, and reads deramp data from its bottom edge and reramp data
+# from its top edge. The seven line-buffer reads come from the north row
+# and from u_lb3, so they meet in the band under u_lb1, east of u_phasor,
+# where the rotator stands. The kernel follows under u_lb1
+# with the two coefficient macros south of it, and the reramp and output
+# under u_lb2 at the east end.
 set macro_plan {
   lb0    {0 north R0}
   lb1    {1 north R0}
   lb2    {2 north R0}
   phasor {0 band  R0}
-  lb4    {1 band  R0}
   lb3    {0 south MX}
   coef0  {1 south MX}
   coef1  {2 south MX}
@@ -402,8 +404,8 @@ puts "SRAM pin registers: $registers"
 # Side-by-side SRAMs of the north and south rows face each other with
 # control pins only, and the placer would fill the channel between them
 # and choke its mouths. A soft blockage keeps the placer out and leaves room
-# to the buffers of later steps. The band stays open, since the rotator
-# stands between u_phasor and u_lb4.
+# to the buffers of later steps. The band stays open, since the rotator,
+# the kernel and the reramp stand in it.
 foreach row {north south} {
   set boxes {}
   dict for {role place} $macro_plan {

@@ -12,7 +12,7 @@ import math
 
 import numpy as np
 
-TAPS = 8
+TAPS = 6
 BINS = 256
 SLOTS = TAPS + 2
 SEED_BITS = 40

@@ -1,7 +1,7 @@
 package coreg_pkg;
 
   // Kernel length, 4 to 8 in even steps
-  localparam int TAPS = 8;
+  localparam int TAPS = 6;
 
   // Line buffer
   localparam int SLOTS = TAPS + 2;

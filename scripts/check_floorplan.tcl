@@ -127,7 +127,7 @@ check macro_channels [expr {![llength $narrow]}] [expr {[llength $narrow] ? [joi
 #
 # No cell stands within the flow's keep-out of a macro, and a soft
 # placement blockage covers each channel between side-by-side SRAMs of a
-# row of three. The band's two macros have the rotator between them.
+# row of three. The band keeps no blockage, since its logic stands there.
 set in [open $root/flow/setup.tcl r]
 regexp {set macro_halo ([0-9.]+)} [read $in] -> halo_um
 close $in

@@ -14,13 +14,13 @@ if [ -z "${PNR:-}" ] || [ ! -s "$def" ]; then
     exit 1
 fi
 
-sed -E 's/^( *- u_line_buffer\.lb4\.u_lb4\.u_sram \S+ \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/\1 E ;/' "$def" >"$work/turned.def"
+sed -E 's/^( *- u_line_buffer\.u_lb1\.u_sram \S+ \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/\1 E ;/' "$def" >"$work/turned.def"
 if cmp -s "$def" "$work/turned.def"; then
-    echo "FAIL: no u_lb4 in R0 to turn in $def"
+    echo "FAIL: no u_lb1 in R0 to turn in $def"
     exit 1
 fi
 
 expect 0 as_built '^[0-9]+ passed, 0 failed$' env CHECK_DEF="$def" $PNR scripts/check_floorplan.tcl
-expect 1 turned_macro '^FAIL  macro_orientation: .*u_lb4.* R(90|270)' env CHECK_DEF="$work/turned.def" $PNR scripts/check_floorplan.tcl
+expect 1 turned_macro '^FAIL  macro_orientation: .*u_lb1.* R(90|270)' env CHECK_DEF="$work/turned.def" $PNR scripts/check_floorplan.tcl
 
 finish

@@ -96,7 +96,7 @@ module latency_tb;
   end
 
   // Line-buffer macro pins
-  localparam int MACROS = 5;
+  localparam int MACROS = coreg_pkg::LB_MACROS;
   logic       port0_read [MACROS];
   logic       port1_read [MACROS];
   logic [8:0] port0_addr [MACROS];
@@ -105,23 +105,28 @@ module latency_tb;
   assign port0_read[0] = dut.u_line_buffer.u_lb0.u_sram.csb0 === 1'b0 && dut.u_line_buffer.u_lb0.u_sram.web0 === 1'b1;
   assign port0_read[1] = dut.u_line_buffer.u_lb1.u_sram.csb0 === 1'b0 && dut.u_line_buffer.u_lb1.u_sram.web0 === 1'b1;
   assign port0_read[2] = dut.u_line_buffer.u_lb2.u_sram.csb0 === 1'b0 && dut.u_line_buffer.u_lb2.u_sram.web0 === 1'b1;
-  assign port0_read[3] = dut.u_line_buffer.lb3.u_lb3.u_sram.csb0 === 1'b0 && dut.u_line_buffer.lb3.u_lb3.u_sram.web0 === 1'b1;
-  assign port0_read[4] = dut.u_line_buffer.lb4.u_lb4.u_sram.csb0 === 1'b0 && dut.u_line_buffer.lb4.u_lb4.u_sram.web0 === 1'b1;
   assign port1_read[0] = dut.u_line_buffer.u_lb0.u_sram.csb1 === 1'b0;
   assign port1_read[1] = dut.u_line_buffer.u_lb1.u_sram.csb1 === 1'b0;
   assign port1_read[2] = dut.u_line_buffer.u_lb2.u_sram.csb1 === 1'b0;
-  assign port1_read[3] = dut.u_line_buffer.lb3.u_lb3.u_sram.csb1 === 1'b0;
-  assign port1_read[4] = dut.u_line_buffer.lb4.u_lb4.u_sram.csb1 === 1'b0;
   assign port0_addr[0] = dut.u_line_buffer.u_lb0.u_sram.addr0;
   assign port0_addr[1] = dut.u_line_buffer.u_lb1.u_sram.addr0;
   assign port0_addr[2] = dut.u_line_buffer.u_lb2.u_sram.addr0;
-  assign port0_addr[3] = dut.u_line_buffer.lb3.u_lb3.u_sram.addr0;
-  assign port0_addr[4] = dut.u_line_buffer.lb4.u_lb4.u_sram.addr0;
   assign port1_addr[0] = dut.u_line_buffer.u_lb0.u_sram.addr1;
   assign port1_addr[1] = dut.u_line_buffer.u_lb1.u_sram.addr1;
   assign port1_addr[2] = dut.u_line_buffer.u_lb2.u_sram.addr1;
-  assign port1_addr[3] = dut.u_line_buffer.lb3.u_lb3.u_sram.addr1;
-  assign port1_addr[4] = dut.u_line_buffer.lb4.u_lb4.u_sram.addr1;
+  // u_lb3 (TAPS of 6 or more) and u_lb4 (TAPS of 8) stand in generate blocks
+  if (MACROS > 3) begin : g_lb3
+    assign port0_read[3] = dut.u_line_buffer.lb3.u_lb3.u_sram.csb0 === 1'b0 && dut.u_line_buffer.lb3.u_lb3.u_sram.web0 === 1'b1;
+    assign port1_read[3] = dut.u_line_buffer.lb3.u_lb3.u_sram.csb1 === 1'b0;
+    assign port0_addr[3] = dut.u_line_buffer.lb3.u_lb3.u_sram.addr0;
+    assign port1_addr[3] = dut.u_line_buffer.lb3.u_lb3.u_sram.addr1;
+  end
+  if (MACROS > 4) begin : g_lb4
+    assign port0_read[4] = dut.u_line_buffer.lb4.u_lb4.u_sram.csb0 === 1'b0 && dut.u_line_buffer.lb4.u_lb4.u_sram.web0 === 1'b1;
+    assign port1_read[4] = dut.u_line_buffer.lb4.u_lb4.u_sram.csb1 === 1'b0;
+    assign port0_addr[4] = dut.u_line_buffer.lb4.u_lb4.u_sram.addr0;
+    assign port1_addr[4] = dut.u_line_buffer.lb4.u_lb4.u_sram.addr1;
+  end
 
   // Case data
   logic [31:0] case_info [0:7];

@@ -8,7 +8,7 @@ module reset_x_tb;
   localparam int IDLE_CYCLES = 64;
   localparam logic [15:0] ID_ADDR = 16'h0000;
   localparam logic [15:0] LINES_ADDR = 16'h0010;
-  localparam logic [31:0] ID_VALUE = 32'h4352_0108;
+  localparam logic [31:0] ID_VALUE = 32'h4352_0106;
 
   logic        core_clk;
   logic        cfg_clk;
