@@ -84,6 +84,9 @@ Offset  Name         Access Reset    Fields
 0x3000  COEF1        table  kept     512 words of u_coef1
 ======= ============ ====== ======== =====================================================
 
+ID always reads 0x43520106: 0x4352, version 0x01 and the kernel
+length TAPS = 6 in bits 7:0.
+
 Seed i of polynomial P (K, T, D for P = 0, 1, 2; i = 0 to 3) has its low
 word at 0x0020 + 0x20 P + 8 i and its high byte at the next word. The
 scales are in the specification (Arithmetic). TILE_LINES, TILE_CTRL and the
@@ -150,7 +153,9 @@ Table words
 
 * PHASOR word i: cos in 15:0 and sin in 31:16 of 2 pi i / 2048, Q1.15.
 * COEF0 word p (p < 256): taps 0 and 1 of row p in 11:0 and 27:16; word
-  256 + p: taps 2 and 3. COEF1 alike for taps 4 to 7. Coefficients are Q1.10.
+  256 + p: taps 2 and 3. COEF1 word p: taps 4 and 5; word 256 + p: taps 6
+  and 7, which the six-tap kernel never reads (firmware may write them, and
+  reads back what it wrote). Coefficients are Q1.10.
 
 Firmware sequence
 =================

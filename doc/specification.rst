@@ -6,13 +6,13 @@ The coreg engine aligns each slave burst of a TOPS acquisition to the master
 grid in azimuth. It sits between the SLC focusing block and the interferogram
 block of the onboard InSAR processor. Samples arrive as tiles of 256 range
 bins, line after line. The engine removes the steering-induced Doppler phase
-(deramp), resamples every range bin in azimuth with an eight-tap kernel, and
+(deramp), resamples every range bin in azimuth with a six-tap kernel, and
 puts the phase ramp back at the resampled position (reramp). One complex
 sample enters and one leaves per core_clk cycle, and every 256-sample line is
 followed by a gap of at least 16 cycles, so a line takes 272 cycles.
 
-The block is implemented flat in sky130hd at 83.3 MHz, with eight
-sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 40,000 cells. The ports
+The block is implemented flat in sky130hd at 83.3 MHz, with seven
+sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 36,500 cells. The ports
 and registers are given in the companion document "coreg: interface".
 This document is the reference for the RTL, the reference model and the
 testbench.
@@ -22,7 +22,11 @@ Status
 
 RTL freeze: the RTL (``rtl/``) is frozen at commit 5786b96. A later change
 to it names the sign-off report line, review finding or failing test that
-asks for it. The outline below is derived from the cell area of that RTL
+asks for it. The one change since is TAPS = 6 at commit 6304719, for the
+cell count and die size given under Units: the package parameter and, with
+it, the reference model's constant, the generated test cases and the
+benches' expected ID. Row S6 of "Design review" is its record. The
+outline below is derived from the cell area of that RTL at TAPS = 6
 ("Outline at RTL freeze").
 
 Normal operation
@@ -36,18 +40,21 @@ high), the engine copies the committed set, clears the commit bit, and
 starts accepting the tile. Firmware can then write the set of the next tile.
 
 Each input line w of a tile is deramped and written into the line buffer,
-which holds the last ten lines. At the same time, and at the same range bin,
-the engine reads the nine other lines and produces one sample of output line
-m = w - L of the tile on the read side. The read side keeps its own copy of
-the register set, so the last L lines of tile T are produced while the first
-L lines of tile T+1 are written. After the last tile of a burst the engine
-runs L flush line periods with ``s_axis_tready`` low to produce the remaining
-lines, then returns to idle.
+which holds the last TAPS + 2 = 8 lines. At the same time, and at the same
+range bin, the engine reads the seven other lines and produces one sample of
+output line m = w - L of the tile on the read side. The read side keeps its
+own copy of the register set, so the last L lines of tile T are produced
+while the first L lines of tile T+1 are written. After the last tile of a
+burst the engine runs L flush line periods with ``s_axis_tready`` low to
+produce the remaining lines, then returns to idle.
 
-A worked example: with TAPS = 8, L = 6, N = 16 and an offset d near 0.3
-lines, output line 0 of a tile is produced while input line 6 is written,
-and output line 15 while input line 5 of the next tile is written (or during
-the sixth flush period, for the last tile).
+A worked example: with TAPS = 6, L = 5, N = 16 and an offset d near 0.3
+lines, floor(d) = 0 = L - 5 lies in the kernel window ("Offset, rotator select and kernel row"), and the
+kernel of output line m weights input lines m - 2 to m + 3. Output line 0 of
+a tile is produced while input line 5 is written, and its taps on lines -2
+and -1 are zero. Output line 15 is produced while input line 4 of the next
+tile is written (or during the fifth flush period, for the last tile), and
+its taps on lines 16 to 18 are zero.
 
 Units
 =====
@@ -63,7 +70,7 @@ generator                            write and read sides, deramp and reramp pha
                                      row, rotator select and tap validity
 Phasor lookup      coreg_phasor      phasor macro, quadrant unfolding for both ports
 Deramp             coreg_deramp      multiply by the conjugate phasor, rounding, saturation
-Line buffer        coreg_line_buffer five macros, one write and nine reads per cycle
+Line buffer        coreg_line_buffer four macros, one write and seven reads per cycle
 Rotator            coreg_rotator     selects TAPS lines out of TAPS + 1 and zeroes invalid taps
 Coefficient store  coreg_coef_store  two macros, one kernel row per 1/256-line phase
 Kernel             coreg_kernel      TAPS complex-by-real products and their sum
@@ -77,9 +84,16 @@ The SRAM macros, clock gates and reset synchronizers sit behind the wrappers
 coreg_sram_512x32, coreg_clock_gate and coreg_reset_sync. The kernel length
 is the package parameter ``TAPS`` (4 to 8, even). The line buffer holds
 TAPS + 2 lines in (TAPS + 2) / 2 macros, and TAPS + 1 of them are read.
-The first synthesis counted 35,897 cells at TAPS = 6 and 39,761 at
-TAPS = 8, so TAPS is 8, the nearer to the planned 38,000. The counts by
-unit are in the runs table.
+
+The trial synthesis (run r01) counted 35,897 cells at TAPS = 6 and 39,761
+at TAPS = 8, and TAPS was first set to 8, the nearer to the planned 38,000.
+The RTL frozen at commit 5786b96 gave 40,127 cells at TAPS = 8 (run r05),
+2,127 over the planned 38,000, and needed an eighth macro. Synthesized at
+TAPS = 6, the same RTL gives 36,525 cells (run r07), 1,475 under, with the
+seven macros that the requirements name, and a die about 12% smaller
+(5.24 mm2 in run r07 against 5.93 mm2 in run r06). TAPS is therefore 6 in
+the frozen RTL (see Status). The counts by unit are in the runs table (run
+r07).
 
 Sequencing
 ==========
@@ -91,8 +105,8 @@ The engine counts line periods: every input line and every flush line is one
 period, and a period is 256 beats followed by a gap of 16 cycles. A beat is
 one accepted input sample, or one internal step of a flush period. The
 period counter g, modulo TAPS + 2, names the line-buffer slot that the
-period writes (slot g mod 10 at TAPS = 8). During period g the read side
-reads the other nine slots, which hold periods g - 9 to g - 1.
+period writes (slot g mod 8 at TAPS = 6). During period g the read side
+reads the other seven slots, which hold periods g - 7 to g - 1.
 
 The gap starts after the beat of bin 255 and lasts exactly 16 cycles when the
 input is ready. ``s_axis_tready`` is low in the gap. The accumulators of the
@@ -259,10 +273,12 @@ in a window::
     fd > lo + 1:   sel = 1, row = 255, CLAMP
     otherwise:     sel = fd - lo, row = D[31:24]
 
-The window's centre lies TAPS/2 + 1 lines below the lag. For example, with TAPS = 8
-and d = 3.4 the lag must be 8 or 9 (floor(d) = 3 = L - 5 or L - 6), and with
-L = 3 every sample is clamped. A clamped offset goes to the nearer edge of
-the window, and the sticky CLAMP bit is set (for beats that produce output).
+At TAPS = 6, lo = L - 5 and floor(d) may be L - 5 or L - 4, so d lies in
+L - 5 <= d < L - 3, and the window's centre lies TAPS/2 + 1 = 4 lines below
+the lag. For example, with d = 3.4 the lag must be 7 or 8 (floor(d) = 3 =
+L - 4 or L - 5), and with L = 3 every sample is clamped. A clamped offset
+goes to the nearer edge of the window, and the sticky CLAMP bit is set (for
+beats that produce output).
 
 Tap j (0 to TAPS - 1) weights output-tile line::
 
@@ -270,7 +286,8 @@ Tap j (0 to TAPS - 1) weights output-tile line::
 
 and is zero unless 0 <= n_j <= N - 1. This keeps lines of the previous or
 the next tile, flush periods and stale memory out of the result. In the
-line buffer, tap j is slot (g + 1 + sel + j) mod (TAPS + 2) of period g.
+line buffer, tap j is slot (g + 1 + sel + j) mod (TAPS + 2) of period g. At
+TAPS = 6, n_j = m + L - 7 + sel + j and the slot is (g + 1 + sel + j) mod 8.
 
 Kernel
 ------
@@ -287,12 +304,15 @@ Macro      Words     Bits 11:0                 Bits 27:16
 u_coef0    p         tap 0                     tap 1
 u_coef0    256 + p   tap 2                     tap 3
 u_coef1    p         tap 4                     tap 5
-u_coef1    256 + p   tap 6                     tap 7
+u_coef1    256 + p   tap 6 (TAPS = 8 only)     tap 7 (TAPS = 8 only)
 ========== ========= ========================= ==========================
 
 The other bits of a coefficient word are stored and ignored. Port 0 of each
-coefficient macro reads word p and port 1 reads word 256 + p. At TAPS = 6
-u_coef1 port 1 would stay idle, and at TAPS = 8 all four ports read.
+coefficient macro reads word p and port 1 reads word 256 + p, as far as the
+kernel length needs. At TAPS = 6 three ports read in each beat (port 0 and
+port 1 of u_coef0 and port 0 of u_coef1), and port 1 of u_coef1 stays idle:
+words 256 to 511 of u_coef1 are kept for firmware and never reach the
+kernel. At TAPS = 8 all four ports would read.
 
 Reramp and output
 -----------------
@@ -331,14 +351,15 @@ firmware matter: a third difference of one LSB of K changes k by about
 C(255, 3) LSB = 2^-22.6 at bin 255, so firmware fits cubic terms of k with
 that in mind. The kernel row truncates d to 1/256 line, which sets the
 offset error. The line-buffer and port formats are 16-bit, so the deramp and
-reramp round and saturate. The kernel's 20-bit result holds any sum of eight
-taps but one corner (every coefficient -2048 on every sample -32768), where
-it wraps. No interpolation kernel reaches it.
+reramp round and saturate. The kernel's 20-bit result holds any sum of six
+taps: the largest magnitude is 6 x 2048 x 32768 / 1024 = 393,216, below
+2^19 = 524,288. At TAPS = 8 it would wrap in one corner (every coefficient
+-2048 on every sample -32768), which no interpolation kernel reaches.
 
 Memories
 ========
 
-All eight macros are sky130_sram_2kbyte_1rw1r_32x512_8. Port 0 reads or
+All seven macros are sky130_sram_2kbyte_1rw1r_32x512_8. Port 0 reads or
 writes, port 1 reads. The macro registers its inputs on the rising edge and
 its read data appears about 0.4 ns after the falling edge (0.38 to 0.53 ns
 in the only view the kit ships, typical at 1.8 V and 25 C, so every macro
@@ -351,15 +372,17 @@ wrapper holds both chip selects inactive, so shift never writes a macro.
 ============== ================================== ============================== ==============================
 Instance       Contents                           Port 0                         Port 1
 ============== ================================== ============================== ==============================
-u_lb0 to u_lb4 slot 2k at words 0-255, slot 2k+1  write of the period's slot, or read of the slot that port 0
+u_lb0 to u_lb3 slot 2k at words 0-255, slot 2k+1  write of the period's slot, or read of the slot that port 0
                at words 256-511                   read of slot 2k                does not serve
-u_coef0,       kernel rows (table above)          read of word p, firmware       read of word 256 + p
-u_coef1                                           access
+u_coef0        kernel rows (table above)          read of word p, firmware       read of word 256 + p
+                                                  access
+u_coef1        kernel rows (table above)          read of word p, firmware       idle at TAPS = 6 (read of
+                                                  access                         word 256 + p at TAPS = 8)
 u_phasor       512 first-quadrant phasors         deramp read, firmware access   reramp read
 ============== ================================== ============================== ==============================
 
 The macro that holds the period's write slot reads its other slot on port 1,
-and the four other macros read both slots, so nine reads and one write
+and the three other macros read both slots, so seven reads and one write
 happen in every cycle of a period. Writes trail their beat by 13 cycles and
 reads by 2, and the gap is 16 cycles, so the last write of a period reaches
 the macro before the first read of the next period, and no port is asked for
@@ -500,81 +523,148 @@ and the status bits are not gated.
 Floorplan
 =========
 
-Data flows west to east along a middle band, and the eight macros stand in
-three rows of 3, 2 and 3. Three line-buffer macros (u_lb0 to u_lb2, R0) face
-the band from the north, and u_lb3 (MX) faces it from the south. The fifth
-line-buffer macro, u_lb4 (R0), stands in the middle band beside the rotator,
-so that the nine read buses meet there. The phasor macro (R0) stands in the
-west of the band, with the phase generator and the deramp below it and
-band logic above. Its deramp data (dout0) leaves the bottom edge and its
-reramp data (dout1) the top edge, and runs east to the reramp, where the
-quadrant unfold register sits, with no extra stage. The coefficient macros
-(MX) sit south of the kernel. The register file sits along the south edge
-under its pins.
+Data flows west to east along a middle band, and the seven macros stand in
+three columns and in rows of 3, 1 and 3. The north row, u_lb0, u_lb1 and
+u_lb2, stands in R0, with its port 0 pins on the bottom edge facing the
+band. The south row, u_lb3, u_coef0 and u_coef1, stands in MX, mirrored so
+that its port 0 pins face the band too. The band holds u_phasor alone, in
+R0, under u_lb0 at the west end, beside the ingest and the deramp. The
+phasor's deramp data (dout0) leaves its bottom edge. Its reramp data
+(dout1) leaves its top edge and runs east along the band, from the capture
+register beside the macro to the quadrant unfold register, which sits at
+the reramp. The seven line-buffer reads, from the north row and from u_lb3,
+meet at the rotator in the band under u_lb1, east of u_phasor. The kernel
+follows under u_lb1, with the coefficient macros south of it, and the
+reramp and the output stand under u_lb2 at the east end.
+
+The stream pins stand level with the band: s_axis on the west edge, and
+m_axis on the east edge next to the output FIFO. On the south edge the
+AXI4-Lite port lies under u_lb3, the clocks and resets in the mouth of the
+channel between u_lb3 and u_coef0, from where the clock trees rise to the
+band, and the scan ports under u_coef0. The north edge has no pins. Apart
+from the cells at the macro pins (below), the units are left to the placer.
+A register file held in the south strip choked the channels between the
+south macros, so the placer takes it, with the ingest, into the gap below
+the band beside the phase generator, and the AXI4-Lite pins reach it
+through the channel beside u_lb3.
 
 ::
 
-              north: no pins, 60 um channel for port 1 pins
-   +--------------------------------------------------------------------+
-   |          [u_lb0 R0]          [u_lb1 R0]          [u_lb2 R0]        |
-   |                                                                    |
- W | ingest    [u_phasor R0]  rotator [u_lb4 R0]  kernel  reramp output  | E
-   | phase gen, deramp                                                  |
-   |           [u_lb3 MX]          [u_coef0 MX]        [u_coef1 MX]     |
-   |   register file, clock and reset entry, scan ports                 |
-   +--------------------------------------------------------------------+
-              south: AXI4-Lite, clocks, resets, scan
+                 north: no pins, 63 um channel for port 1 pins
+          +------------------------------------------------------------------+
+          |     [   u_lb0 R0   ]     [   u_lb1 R0   ]     [   u_lb2 R0   ]   |
+          |                                                                  |
+   s_axis |     [ u_phasor R0  ]     rotator, kernel      reramp, output     | m_axis
+          | ingest, deramp, phase generator,                                 |
+          | register file                                                    |
+          |     [   u_lb3 MX   ]     [  u_coef0 MX  ]     [  u_coef1 MX  ]   |
+          |                                                                  |
+          +------------------------------------------------------------------+
+            south: AXI4-Lite under u_lb3, clocks and resets between u_lb3
+                   and u_coef0, scan under u_coef0
 
 Utilization counts standard cells, taps and macros over the core area. The
-eight macros (683.1 um by 416.5 um each) take 2.28 mm2. A row of three
+seven macros (683.1 um by 416.54 um each) take 1.99 mm2. A row of three
 macros with four 60 um channels needs 2290 um of width, and three rows with
-four channels need 1490 um of height; the band and the south strip for the
-register file share the rest of the height.
+four channels need 1490 um of height, against a core of 2782.54 um by
+1846.88 um at this outline.
 
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen at commit 5786b96 (see Status). Its synthesis at the
-specification's clock gives 40,127 cells and 415,363 um2 of standard
+The RTL is frozen at commit 5786b96, with TAPS = 6 since commit 6304719 (see
+Status). Its synthesis at the specification's clock (run r07) gives 36,525
+cells, the seven macros counted among them, and 381,706 um2 of standard
 cells. Every flip-flop becomes its scan twin after the floorplan, so the
-floorplan counts each at its twin's size: 458,806 um2 of cells, with
-2,276,308 um2 of macros. A tap takes one site in 28 um of row, a share t
-of 0.0164 of the row area outside the macros, so 48% starting utilization
-calls for a core of
+floorplan counts each at its twin's size: 422,049 um2 of cells, with
+1,991,769 um2 of macros (seven of 683.1 um by 416.54 um). A tap takes one
+site in 28 um of row, a share t of 0.0164 of the row area outside the
+macros, so 48% starting utilization calls for a core of::
 
-    (cells + (1 - t) x macros) / (0.48 - t) = 5.82 mm2.
+    (cells + (1 - t) x macros) / (0.48 - t) = 5.14 mm2
 
-At 1.5 to 1, with a die-to-core margin of 22 sites (10.12 um, rounded to
-10.27 um by the whole number of sites) on the west and east sides and 4
-rows (10.88 um) on the south and north, the floorplan script takes the row
-count that comes nearest 48%:
+At 1.5 to 1, with a die-to-core margin of 22 sites (10.12 um) on the west
+and east sides and 4 rows (10.88 um) on the south and north, the floorplan
+script takes the row count that comes nearest 48% (the east margin comes to
+10.30 um by the whole number of sites):
 
-============================ ================================
-die                          2982.48 um by 1988.32 um (1.5:1)
-core                         2961.94 um by 1966.56 um, 5.82 mm2
-rows                         723 rows of 6439 sites
-starting utilization         48.0%
-============================ ================================
+==================== ==========================================
+die                  2802.96 um by 1868.64 um (1.5:1), 5.24 mm2
+core                 2782.54 um by 1846.88 um, 5.14 mm2
+rows                 679 rows of 6049 sites
+starting utilization 48.0%
+==================== ==========================================
 
-The layout is placed and routed at this outline (run r05). The script
-derives it from the netlist each run, so the outline moves only when the
-frozen RTL's synthesis does.
+The die, 5,237,723 um2 (5.24 mm2), is under the specification's die-area
+goal of 5.35 mm2. From the
+starting 48.0%, the placer reads 47% at the floorplan and 50.3% after
+placement repair. The layout is placed and routed at this outline (run
+r07). The script derives it from the netlist each run, so the outline moves
+only when the frozen RTL's synthesis does.
+
+Macros, channels and power
+--------------------------
+
+At this outline (run r07) the floorplan script puts the macros' lower-left
+corners at these points, in um from the die's lower-left corner:
+
+===== =========== ======= ======= ============ ============ ============
+Row   Orientation y       Top     x = 209.76   x = 1092.96  x = 1976.16
+===== =========== ======= ======= ============ ============ ============
+north R0          1378.26 1794.80 u_lb0        u_lb1        u_lb2
+band  R0          743.46  1160.00 u_phasor
+south MX          108.66  525.20  u_lb3        u_coef0      u_coef1
+===== =========== ======= ======= ============ ============ ============
+
+The columns stand about 200 um apart, wide enough in the band for the
+rotator and the kernel, and the width left over goes 60% to the west strip
+and 40% to the east strip. A channel of about 60 um under the north core
+edge takes the north row's port 1 pins, a south strip of about 100 um takes
+the south row's port 1 registers and the pins, and the gaps above and below
+the band share the height left over. Every top edge then moves onto the
+nearest line 0.8 um above a multiple of 6.9 um, since a macro column routed
+with its top edge there and overflowed at offsets of 2.5 and 3.6 um, and the
+north row moves down onto such a line to keep its channel. On the sites and that grid, the channels are:
+
+=================================== ==========
+Channel                             Width (um)
+=================================== ==========
+west strip, core edge to column 0   199.64
+gaps between the columns            200.10
+east strip, column 2 to core edge   133.40
+south strip, core edge to south row 97.78
+gap below the band                  218.26
+gap above the band                  218.26
+north channel, north row to core    62.96
+=================================== ==========
 
 The channels between macros and along the core edges hold standard-cell
-rows, with a halo of a few microns around each macro, because the capture
-registers of the read data and the drivers of the address pins must sit at
-the pins. Soft placement blockages keep general logic out of the channel
-mouths.
+rows, with a halo of 3 um around each macro, because the capture registers
+of the read data and the drivers of the address pins must sit at the pins.
+Left to the placer, these registers would follow their logic into the band,
+and a north-row macro's port 1 data would run round the macro from its top
+edge. So each capture register is fixed next to its dout pin before
+placement, and each request register next to its pin or to the pin's
+driver, with room for its scan twin.
+
+Side-by-side macros of the north and south rows face each other with
+control pins only, and the placer would fill the channel between them and
+choke its mouths. A soft placement blockage covers each of these four
+channels (u_lb0 to u_lb1, u_lb1 to u_lb2, u_lb3 to u_coef0 and u_coef0 to
+u_coef1) and leaves room to the buffers of later steps. The band stays
+open, since the rotator, the kernel and the reramp stand in it.
 
 Macros stay in R0, MX, MY or R180, because their power rings run on met4
 along their left and right sides and only then cross the met5 straps. Each
 keeps a channel of at least 60 um on every side, since it has pins on all
-four edges. The address and mask pins (22 on each macro, 176 in all) carry a
+four edges. The address and mask pins (22 on each macro, 154 in all) carry a
 40 ps transition limit in the macro's Liberty, measured from 10% to 90%. At
 the slow corner a driver abutting the pin gives 38 to 40 ps and one 10 um
-away 42 to 52 ps, so no placement meets the limit with margin. Each pin is
-driven by its own buffer placed against the pin, the constraints hold the
-design to 0.5 ns, the macro's own limit on its other inputs, and the
+away 42 to 52 ps, so no placement meets the limit with margin. Each of these
+pins gets its own buf_6 at the nearest free place outside the keep-out,
+within about 10 um of the pin, fixed before placement and kept from repair;
+a pin tied to a constant never switches and gets none. The constraints hold
+the design to 0.5 ns, the macro's own limit on its other inputs, and the
 sign-off configuration lists these pins with that reason. The figures rest
 on the macro's typical-only view and are estimates.
 
