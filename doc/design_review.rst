@@ -126,3 +126,43 @@ F6   The phasor's reramp data crosses 2.1 mm with no stage    low      The unfol
 F7   Orientations of u_phasor and u_lb4 missing; deramp       low      R0 for both; picture redrawn.                                floorplan check                fixed
      drawn apart from the phasor
 ==== ======================================================== ======== ============================================================ ============================== ==========
+
+Review of the six-tap change
+============================
+
+The kernel length went from TAPS = 8 to TAPS = 6 after the RTL freeze, for
+the size given in row S6. The changed specification and interface were
+reviewed in the same way as the plan, with only the requirements and those
+two documents in hand, after the first 6-tap layout (run r07) had been
+made. The kernel window, rotator select and slot order at L = 0, L = 5 and
+at the clamp edges, a lag decrease from 6 to 2, the line-buffer port use
+in two consecutive periods, the coefficient ports, the kernel sum width,
+latency, throughput, the 48% arithmetic, every channel width and the pin
+counts per edge were worked through and held. The long paths across the
+floorplan (up to about 3 mm) have no wire budget per millimetre in the
+specification, so the review could show neither a pass nor a fault there.
+Sign-off timing of run r07 meets them.
+
+==== ======================================================== ======== ============================================================ ============================== ==========
+Item Failing case                                             Severity Fix                                                          Covered by                     Status
+==== ======================================================== ======== ============================================================ ============================== ==========
+S6   The 8-tap build is 2,127 cells over the planned 38,000   medium   TAPS = 6 at commit 6304719 (36,525 cells, seven macros in    r07 synthesis count, floorplan fixed
+     and needs an eighth macro, so its die is 5.93 mm2 where           rows of 3, 1 and 3), outline derived again from that netlist check, goals (die_area_um2)
+     the planned size gives about 5.2 mm2
+T1   The freeze was stated at 5786b96 while the frozen RTL    medium   The freeze is restated at 6304719. This review ran after the specification (Status)         fixed
+     was said to be at TAPS = 6, and the change was recorded           first 6-tap layout (r07) and changed documents and one
+     before its review                                                 comment only
+T2   SRAM address and mask pins against the macro's 40 ps: 90 medium   None yet. The macro measures slew from 10% to 90% and the    sign-off electrical (held to   open
+     of 154 over at tt_025C_1v80 (worst 43.6 ps, u_phasor              cells from 20% to 80%, so the timer scales the driver's slew the design's 0.5 ns)
+     addr1[8]), all 154 at ss (worst 72 ps), none at ff                by 4/3 at the pin: the buf_6 gives 32.7 ps into 8.6 fF
+                                                                       through 31 ohm, 43.6 ps at the pin. A buf_8 would give about
+                                                                       29 ps by its tt table, about 39 ps at the pin, with no
+                                                                       margin, and is too wide for one row under pins 5.4 um apart.
+                                                                       Not tried at TAPS = 6
+T3   The die-area goal of 5.35 mm2 had no source in the plan  low      The specification cites it from its sign-off limits with its goals (die_area_um2)           fixed
+                                                                       derivation
+T4   "With L = 3 every sample is clamped" is false for d =    low      Stated for d = 3.4 only                                      test=offsets                   fixed
+     -1.5 (fd = -2 = lo, sel = 0)
+T5   The 200 um column gaps were said to make room for the    low      The reason is restated: blocked channels for the port 1 data floorplan check                fixed
+     rotator and kernel, which now have the open band                  and the table writes
+==== ======================================================== ======== ============================================================ ============================== ==========

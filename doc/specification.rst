@@ -20,14 +20,14 @@ testbench.
 Status
 ======
 
-RTL freeze: the RTL (``rtl/``) is frozen at commit 5786b96. A later change
-to it names the sign-off report line, review finding or failing test that
-asks for it. The one change since is TAPS = 6 at commit 6304719, for the
-cell count and die size given under Units: the package parameter and, with
-it, the reference model's constant, the generated test cases and the
-benches' expected ID. Row S6 of "Design review" is its record. The
-outline below is derived from the cell area of that RTL at TAPS = 6
-("Outline at RTL freeze").
+RTL freeze: the RTL (``rtl/``) is frozen at commit 6304719. It is the RTL
+first frozen at commit 5786b96, at TAPS = 8, with the package parameter set
+to TAPS = 6 for the cell count and die size given under Units. The
+reference model's constant, the generated test cases and the benches'
+expected ID changed with it. Row S6 of "Design review" records the change.
+A later change to the RTL names the sign-off report line, review finding or
+failing test that asks for it. The outline below is derived from the cell
+area of the frozen RTL ("Outline at RTL freeze").
 
 Normal operation
 ================
@@ -87,12 +87,12 @@ TAPS + 2 lines in (TAPS + 2) / 2 macros, and TAPS + 1 of them are read.
 
 The trial synthesis (run r01) counted 35,897 cells at TAPS = 6 and 39,761
 at TAPS = 8, and TAPS was first set to 8, the nearer to the planned 38,000.
-The RTL frozen at commit 5786b96 gave 40,127 cells at TAPS = 8 (run r05),
+The RTL first frozen at commit 5786b96 gave 40,127 cells at TAPS = 8 (run r05),
 2,127 over the planned 38,000, and needed an eighth macro. Synthesized at
 TAPS = 6, the same RTL gives 36,525 cells (run r07), 1,475 under, with the
-seven macros that the requirements name, and a die about 12% smaller
-(5.24 mm2 in run r07 against 5.93 mm2 in run r06). TAPS is therefore 6 in
-the frozen RTL (see Status). The counts by unit are in the runs table (run
+seven macros of the plan, and a die about 12% smaller (5.24 mm2 in run r07
+against 5.93 mm2 in run r06). TAPS is therefore 6, and the RTL is frozen
+again with it (see Status). The counts by unit are in the runs table (run
 r07).
 
 Sequencing
@@ -276,7 +276,7 @@ in a window::
 At TAPS = 6, lo = L - 5 and floor(d) may be L - 5 or L - 4, so d lies in
 L - 5 <= d < L - 3, and the window's centre lies TAPS/2 + 1 = 4 lines below
 the lag. For example, with d = 3.4 the lag must be 7 or 8 (floor(d) = 3 =
-L - 4 or L - 5), and with L = 3 every sample is clamped. A clamped offset
+L - 4 or L - 5), and with d = 3.4 and L = 3 every sample is clamped. A clamped offset
 goes to the nearer edge of the window, and the sticky CLAMP bit is set (for
 beats that produce output).
 
@@ -572,8 +572,7 @@ four channels need 1490 um of height, against a core of 2782.54 um by
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen at commit 5786b96, with TAPS = 6 since commit 6304719 (see
-Status). Its synthesis at the specification's clock (run r07) gives 36,525
+The RTL is frozen at commit 6304719 (see Status). Its synthesis at the specification's clock (run r07) gives 36,525
 cells, the seven macros counted among them, and 381,706 um2 of standard
 cells. Every flip-flop becomes its scan twin after the floorplan, so the
 floorplan counts each at its twin's size: 422,049 um2 of cells, with
@@ -595,9 +594,10 @@ rows                 679 rows of 6049 sites
 starting utilization 48.0%
 ==================== ==========================================
 
-The die, 5,237,723 um2 (5.24 mm2), is under the specification's die-area
-goal of 5.35 mm2. From the
-starting 48.0%, the placer reads 47% at the floorplan and 50.3% after
+The specification's sign-off limits carry this outline as a goal: a die of
+at most 5,350,000 um2, which is the 48% outline of the 6-tap netlist with
+2.5% kept for the synthesis count. The die, 5,237,723 um2, meets it. From
+the starting 48.0%, the placer reads 47% at the floorplan and 50.3% after
 placement repair. The layout is placed and routed at this outline (run
 r07). The script derives it from the netlist each run, so the outline moves
 only when the frozen RTL's synthesis does.
@@ -616,8 +616,11 @@ band  R0          743.46  1160.00 u_phasor
 south MX          108.66  525.20  u_lb3        u_coef0      u_coef1
 ===== =========== ======= ======= ============ ============ ============
 
-The columns stand about 200 um apart, wide enough in the band for the
-rotator and the kernel, and the width left over goes 60% to the west strip
+The columns stand about 200 um apart. The placer is kept out of these
+channels, which carry the north row's port 1 data from the top edges round
+the macros into the band, and the south row's port 1 data and the table
+writes up between the south macros, so their width is room for those
+wires and their buffers. The width left over goes 60% to the west strip
 and 40% to the east strip. A channel of about 60 um under the north core
 edge takes the north row's port 1 pins, a south strip of about 100 um takes
 the south row's port 1 registers and the pins, and the gaps above and below
