@@ -129,9 +129,10 @@ if {[dict size $macros] != [dict size $macro_plan]} {
   error "expected [dict size $macro_plan] SRAMs, found [dict size $macros]"
 }
 
-# Columns stand 200 um apart, wide enough in the band for the rotator and
-# the kernel, and the width left over goes 60% to the west logic and 40% to
-# the output. The north row keeps a 60 um channel under the core edge for
+# Columns stand 200 um apart. Those channels are blocked to the placer and
+# carry the north row's port 1 data round the macros into the band, and the
+# south row's port 1 data and the table writes up between the south macros.
+# The width left over goes 60% to the west logic and 40% to the output. The north row keeps a 60 um channel under the core edge for
 # its port 1 pins, the south strip 100 um for the south row's port 1
 # registers and the pins, and the gaps above and below the band share the
 # height left over.
