@@ -23,8 +23,13 @@ r05-full-pass (flow)         GDS              +0.325   0        +0.114  1,268 (a
                                                                         with free tracks)
 r05-full-pass (sign-off)     sign-off         +0.529   0        +0.108  --                   deck 0          621,450
 r06-signoff-pass             SIGNOFF PASS     +0.529   0        +0.108  --                   deck 0          621,450
+r07-six-taps (flow)          GDS              +0.547   0        +0.118  202 (all edges with  router 0        562,413
+                             (TAPS = 6)                                 free tracks)
+r07-six-taps (sign-off)      SIGNOFF PASS     +0.768   0        +0.079  --                   deck 0          562,413
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
-Synthesis of the frozen RTL (r05): 40,127 cells, 415,363 um2, +0.04 ns by
-the synthesis estimate. r04's sign-off setup figure is left out: that run's netlist could not be
+Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
++0.04 ns by the synthesis estimate. At TAPS = 6 (r07): 36,525 cells,
+381,706 um2. Runs r01 to r06 are the 8-tap size, which TAPS = 6
+supersedes. r04's sign-off setup figure is left out: that run's netlist could not be
 read by half of the checks (see its record).
