@@ -196,7 +196,11 @@ def test_kernel_select(offset, lag, expected):
     (15, 1, [True, True, True, False, False, False, False, False]),
 ])
 def test_tap_validity_at_tile_edges(line, select, expected):
-    assert model.tap_valid(line, 6, select, 16) == expected
+    # The lists are for eight taps at lag 6; fewer taps drop the outer ones
+    # and keep their window with the lag TAPS / 2 - 4 lower
+    trim = (8 - model.TAPS) // 2
+    lag = 6 + model.TAPS // 2 - 4
+    assert model.tap_valid(line, lag, select, 16) == expected[trim:len(expected) - trim]
 
 
 def test_tap_slot_holds_tap_line():
