@@ -137,7 +137,7 @@ test: lib
 	bash tests/cell_list.sh $(BUILD)/lib
 
 # Sign-off, after the layout stages of flow/flow.mk where it is present
-SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final)
+SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final handoff)
 SIGNOFF_JOBS ?= 6
 
 signoff-design:

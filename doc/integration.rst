@@ -2,93 +2,264 @@
 coreg: integration notes
 ==========================
 
-These notes are for the chip team that places the coreg engine. The ports,
-registers and firmware sequence are in "coreg: interface", and the function,
-clocking and floorplan in the specification.
+The coreg engine is a hard block for the chip team to place. It is closed
+flat in sky130hd at 83.3 MHz, with seven sky130_sram_2kbyte_1rw1r_32x512_8
+macros, about 36,500 synthesized cells and a six-tap kernel, on a die of
+2802.96 um by 1868.64 um. These notes give what the chip needs to place,
+power, time and test it. The ports, registers and firmware sequence are in
+"coreg: interface", and the function, clocking and floorplan in "coreg:
+azimuth coregistration engine". Figures are from run r07 unless marked.
 
 Hand-off views
 ==============
 
-``make signoff`` rebuilds every view from a clean checkout. ``make
-pnr-final`` writes them to ``build/pnr/final/``.
+``make handoff`` builds every view from the routed layout into
+``build/handoff/`` and rebuilds the folder only when one of its inputs
+changes. ``manifest.txt`` in the folder lists each file with its view,
+corner or mode, size and sha256.
 
-=================== ===================================================
-File                Contents
-=================== ===================================================
-coreg.gds           layout, cells and SRAMs merged
-coreg.lef           abstract with pins, obstructions and supply pins
-coreg.def           routed design
-coreg.v             routed netlist (coreg_power.v with supply pins)
-coreg_slow.lib      timing view, ss 1.60 V 100 C, written alone
-coreg_fast.lib      timing view, ff 1.95 V -40 C, written alone
-coreg_slow.spef     parasitics, maximum RC
-coreg_fast.spef     parasitics, minimum RC
-coreg.sdc           constraints as the layout was timed (func mode)
-=================== ===================================================
+====================== ======================================== ===================
+File                   Contents                                 Corner or mode
+====================== ======================================== ===================
+coreg.gds              layout, cells and SRAMs merged           --
+coreg.lef              abstract with signal and supply pins     --
+coreg.def              routed design                            --
+coreg.odb              routed database                          --
+coreg.v                routed netlist without supplies, taps    --
+                       or fill
+coreg_power.v          routed netlist with supply pins, every   --
+                       cell
+coreg_ss_100C_1v60.lib timing view                              ss, 1.60 V, 100 C
+coreg_tt_025C_1v80.lib timing view                              tt, 1.80 V, 25 C
+coreg_ff_n40C_1v95.lib timing view                              ff, 1.95 V, -40 C
+coreg_max.spef         parasitics                               maximum RC
+coreg_nom.spef         parasitics                               nominal RC
+coreg_min.spef         parasitics                               minimum RC
+coreg_func.sdc         constraints as the layout was timed      func
+coreg_shift.sdc        constraints as the layout was timed      shift
+coreg.scandef          scan chains as a DEF SCANCHAINS section  shift
+coreg_scan_chains.txt  chain lengths, clocks, lockup latches    shift
+cells_qualified.txt    qualified cell list                      --
+cells_clock_tree.txt   cells kept for the clock tree only       --
+cells_removed.txt      kit cells left out, with the reason      --
+cells_summary.txt      counts of the cell list                  --
+make_cell_list.tcl     script that writes the cell lists        --
+====================== ======================================== ===================
 
 Each timing view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes the slow
-clock-to-output and hides hold misses at the chip level. The constraints in
-``constraints/`` are the block's own, by mode.
+clock-to-output and hides hold misses at the chip level. The slow view
+goes with maximum RC, the fast view with minimum RC and the typical view
+with the kit's nominal rules (``rules.openrcx.sky130A.nom.calibre``). Where
+the kit lacks the nominal rules, the target writes no typical view, says
+why, and the manifest gives the reason. The views are timed without the
+ports' driving cells, which the chip times itself, and with scan_en free,
+so the scan ports have their arcs. They include the constraints' derates
+(5% on every arc, 10% on the SRAM arcs), which the chip should not apply a
+second time.
+
+The block's own SDC files source a helper that sets the port budgets from
+the mean clock arrival at the registers. The chip team does not have that
+helper, so the hand-off SDC of each mode is written back by the timer from
+a session on the routed block with both corners' parasitics and that mode's
+SDC read. The result names the register clock pin that the helper chose as
+the reference pin of each port delay, and stands alone. The flow reads it
+back in a fresh session and checks that it gives the same worst setup and
+hold slack and TNS as the original. Because those reference pins are
+inside the block, the hand-off SDC applies to the flat netlist with its
+SPEF, not to the timing views.
+
+``coreg.odb`` needs the router's own database version, which stock OpenROAD
+does not read. Other tools take ``coreg.def`` with the kit's LEF and the
+SRAM LEF.
 
 Clocks
 ======
 
-core_clk (12.0 ns) and cfg_clk (24.0 ns) must come from one source, with
-cfg_clk divided by two and rising with every second core_clk edge. The
-block times every path between them as a single-cycle path and adds 0.2 ns
-of uncertainty to each of them, for setup and hold, so the chip must hold
-the arrival skew between the two clock ports within plus or minus 0.2 ns,
-measured at the ports. The block's own trees balance the two clocks to the
-same mean insertion delay, so the chip should drive both ports from points
-of equal delay. In shift mode the tester drives both ports at 25 MHz in
-phase.
+============ ======== ====================================== =================
+Clock        Period   Source                                 Registers
+============ ======== ====================================== =================
+core_clk     12.0 ns  chip clock generator                   datapath, SRAMs
+cfg_clk      24.0 ns  core_clk's source divided by two       register file
+============ ======== ====================================== =================
 
-The port budgets count from the mean clock arrival at the port registers,
-so an abutting block sees the SLC input as 4.8 ns and the output as 6.0 ns
-from the clock at the registers, not at the clock port.
+Both clocks must come from one source, with cfg_clk rising with every
+second core_clk edge. The block times every path between them as a
+single-cycle path and adds 0.2 ns to the uncertainty of each of them, for
+setup and for hold. The chip must therefore hold the arrival skew between
+the two clock ports within plus or minus 0.2 ns, measured at the ports.
+
+The block's own trees are balanced to the same mean insertion delay, so the
+chip should drive both ports from points of equal delay. Mean arrival at
+the registers, measured from the clock port in the sign-off:
+
+============ ============= ============= =============
+Clock        ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+============ ============= ============= =============
+core_clk     3.48 ns       1.92 ns       1.29 ns
+cfg_clk      3.47 ns       1.91 ns       1.28 ns
+============ ============= ============= =============
+
+In shift mode the tester drives both ports at 25 MHz (40 ns), in phase.
+
+Port budgets
+============
+
+The port budgets count from the mean clock arrival at the registers, not
+from the clock port. An abutting block that times the port from its own
+registers sees these delays. Every input is driven by a buf_4 in the
+block's constraints, and every output drives 10 fF, or 20 fF on m_axis.
+
+=============================== ========== ============ =============
+Ports                           Clock      Input (max)  Output (max)
+=============================== ========== ============ =============
+s_axis_* (SLC input)            core_clk   4.8 ns       4.8 ns
+m_axis_* (resampled output)     core_clk   6.0 ns       6.0 ns
+s_axil_* (register port)        cfg_clk    10.8 ns      10.8 ns
+scan_* in func mode             core_clk   4.8 ns       4.8 ns
+every data port in shift mode   either     16.0 ns      16.0 ns
+=============================== ========== ============ =============
+
+Every minimum delay is 0 ns.
 
 Resets
 ======
 
-core_rst_n and cfg_rst_n are asynchronous, active low, and each must stay
-low for at least four cycles of its own clock with the clock running. Each
-goes through a two-stage synchronizer, so the engine leaves reset two
-cycles after the port rises. A core reset alone aborts both streams. After
-it the engine discards input samples until one with tuser arrives, so the
-focusing block need not be reset with it. In scan mode the ports drive the
-registers' resets directly; the tester changes a reset only while both
-clocks are stopped and holds it inactive through shift and capture, and
-the shift constraints time the reset ports as asynchronous on that basis.
+core_rst_n and cfg_rst_n are asynchronous and active low. Each must stay low
+for at least four cycles of its own clock with both clocks running. They
+can be applied and released in either order, alone or together, because
+both ends of the table bridge and of the commit handshake are held in
+reset while either domain is. Each
+port goes through a two-stage synchronizer, so its domain leaves reset two
+cycles after the port rises. The route from each port to its synchronizer
+is bounded to one period of its clock (12 ns for core_rst_n, 24 ns for
+cfg_rst_n), without the clock latency, and has no hold check.
 
-Pins and grid
-=============
+A core reset alone aborts both streams. After it the engine discards input
+samples until one with tuser arrives, so the focusing block need not be
+reset with it. A cfg reset alone returns the registers to their reset
+values and lets a tile in progress finish.
 
-The SLC input is on the west edge, the output on the east edge, and
-AXI4-Lite, clocks, resets and scan on the south edge. There are no pins on
-the north edge. Signals use met1 to met4. The block's straps are 1.6 um wide
-on met4 (vertical, 27.14 um pitch) and met5 (horizontal, 27.2 um pitch),
-the chip grid's pitch, so the chip's met5 straps continue the block's on the
-west and east edges. The static IR-drop check feeds the grid at those strap
-ends. The drop limit of 3% per rail is the block's own share: the chip's
-drop from its bumps to these strap ends adds to it and must fit in the
-chip's budget.
+In scan mode the ports drive the registers' resets directly. The tester
+changes a reset only while both clocks are stopped and holds it inactive
+through shift and capture, and the shift constraints time the reset ports
+as asynchronous on that basis.
+
+Pins
+====
+
+Signal pins are on three edges, and none are on the north edge. Spans are
+the pin centers in um from the die's lower-left corner.
+
+=============================== ====== ====== ========================
+Pins                            Edge   Layer  Span (um)
+=============================== ====== ====== ========================
+s_axis_* (SLC input)            west   met3   y 589.22 to 732.02
+m_axis_* (resampled output)     east   met3   y 993.14 to 1135.94
+s_axil_* (register port)        south  met2   x 423.89 to 891.71
+cfg_rst_n, cfg_clk, core_clk,   south  met2   x 995.21 to 1007.63
+core_rst_n
+scan_mode, scan_en, scan_in,    south  met2   x 1094.57 to 1164.95
+scan_out
+=============================== ====== ====== ========================
+
+Signals inside the block route on met1 to met4, and the abstract blocks
+met1 to met5 over the whole die. The chip routes to the pins from outside
+the outline.
+
+Power grid
+==========
+
+The block's grid follows the chip grid's pitch. Straps are 1.6 um wide,
+and the pitch is from one strap of a net to the next of the same net.
+
+======= =========== ========== =================================================
+Layer   Direction   Pitch      Use
+======= =========== ========== =================================================
+met1    horizontal  2.72 um    0.48 um rails on the standard-cell rows
+met4    vertical    27.14 um   first strap at x = 23.69 um, the two nets 13.57
+                               um apart, stopping short of the macros' north
+                               and south edges
+met5    horizontal  27.2 um    first strap at y = 24.48 um, the two nets 13.6
+                               um apart, out to both die edges
+======= =========== ========== =================================================
+
+The chip grid feeds the block through the met5 straps, which the chip's own
+met5 straps continue at the west and east die edges. The abstract has VDD
+and VSS as supply pins (USE POWER and USE GROUND) on met5: 67 VDD straps
+centered from y = 38.08 um to 1833.28 um and 68 VSS straps from y = 24.48 um
+to 1846.88 um, each 27.2 um from the next of its net. The chip must place
+the block so that its met5 straps meet these at both edges. The SRAMs'
+rings are joined to the met5 straps inside the block.
+
+The block's share of the IR-drop budget is 3% of the supply on each rail.
+The chip's drop from its bumps to the strap ends adds to it and must fit
+the chip's own budget. The static check of the sign-off feeds the grid at the
+met5 supply pins, with the SRAMs at 8 mW each, and measured 0.054% on VDD
+and 0.050% on VSS.
 
 Scan
 ====
 
-Every flip-flop is on one of eight chains between scan_in[k] and
-scan_out[k], whose lengths differ by at most one. scan_en selects shift
-and scan_mode bypasses the reset synchronizers and keeps the SRAMs'
-chip selects inactive, so shift never changes the memories. One chain
-passes from core_clk to cfg_clk through a lockup latch. The chain order is
-written by the flow to ``build/pnr/scan_chains.txt``.
+Every flip-flop (6,445 in all) is a scan flip-flop on one of eight chains
+between scan_in[k] and scan_out[k], whose lengths differ by at most one.
+scan_mode is held high for the whole test. It bypasses the reset
+synchronizers and keeps the SRAMs' chip selects inactive, so the memories
+never change and are not tested through the chains. scan_en selects shift
+(high) or capture (low), and also opens the three clock gates. The tester
+drives both clock ports at 40 ns in phase and shifts on the rising edge, and
+the shift constraints give it 40% of the period (16 ns) on every data
+port. Capture has no timing mode of its own.
+
+======= ======= ================== ===========================================
+Chain   Length  Clocks             Lockup latch
+======= ======= ================== ===========================================
+0 to 4  806     core_clk           none
+5, 6    805     core_clk           none
+7       805     core_clk, cfg_clk  scan_lockup_7, between bits 205 and 206
+======= ======= ================== ===========================================
+
+Chain 7 is the only one that passes from core_clk to cfg_clk. Bits 1 to
+205 are on core_clk and bits 206 to 805 on cfg_clk, counted from scan_in.
+The lockup latch (dlxtn) is open while core_clk is low, so it holds the bit
+over the next rising edge and adds no bit to the shift. Loading every chain
+takes 806 shift cycles.
+
+``coreg.scandef`` gives the chains as a DEF SCANCHAINS section, for a test
+tool or a tool that reorders chains. The chains are traced in the routed
+database from each scan_in port through any buffers to the SCD pins, from
+Q to Q, through the lockup latch, to its scan_out port. The target fails
+if a chain ends anywhere else, or if a scan flip-flop or lockup latch is on
+no chain. Each chain is one ORDERED list in a partition of its own, with
+(IN SCD) and (OUT Q) on each flip-flop and (IN D) (OUT Q) (BITS 0) on the
+lockup latch. ``coreg_scan_chains.txt`` gives the length, clocks and lockup
+latch of each chain. The flow writes the stitched order to
+``build/pnr/scan_chains.txt``, and the trace must agree with it.
 
 Latency and throughput
 ======================
 
-From the line-buffer read to the output port the engine takes 11 cycles
-when m_axis_tready is high. The interferogram block aligns to the master
-stream by a fixed delay on that basis. Each 256-sample line takes 272
-core_clk cycles at full rate, and a lag that falls between two tiles of a
-burst costs one line period per step.
+From the line-buffer read to the output port the engine takes at most 12
+cycles when m_axis_tready is high. Our own latency check on the RTL
+measured exactly 11 cycles over 4,096 samples, and the interferogram block
+aligns to the master stream by a fixed delay on that basis. Each 256-sample
+line takes 272 core_clk cycles at full rate, and a lag that falls between
+two tiles of a burst costs one line period per step.
+
+Estimates
+=========
+
+The SRAM's only Liberty is its typical one (TT_1p8V_25C), which every
+corner reads with a derate of 10% each way. The following figures rest on
+it and are therefore estimates:
+
+* every setup and hold slack of a path that starts or ends at an SRAM, at
+  every corner (the worst setup path, +0.768 ns at ss_100C_1v60, is in the
+  kernel and the worst hold path, +0.079 ns at ff_n40C_1v95, in the
+  register port, so neither touches an SRAM);
+* the slew at the SRAMs' address and mask pins against their own limit;
+* the SRAMs' share of the power (72.5 mW of 102.9 mW in the workload at
+  tt_025C_1v80) and the 8 mW per macro of the IR-drop check.
+
+Every timing view of the block was written with the same SRAM view, so
+any of its arcs that passes through an SRAM is an estimate too.

@@ -190,3 +190,58 @@ PNR_IMAGE_DEF ?= $(PNR_DIR)/7_place.def
 pnr-image: $(PNR_IMAGE_DEF)
 	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) IMAGE_DEF=$(PNR_IMAGE_DEF) \
 	  openroad -no_splash -exit scripts/layout_image.tcl
+
+# Hand-off folder
+#
+# The final stage's views are copied, and the rest are written from its
+# database: the typical view, each mode's constraints resolved, and the scan
+# chains as traced. Nothing under $(PNR_DIR) is written.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOG_DIR := $(BUILD)/handoff_logs
+HANDOFF_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+HANDOFF_TYPICAL_LIB := $(PNR_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+HANDOFF_TYPICAL_NOTE := $(if $(wildcard $(HANDOFF_RC_RULES)),,the kit has no nominal RC rules $(HANDOFF_RC_RULES))
+HANDOFF_INPUTS := flow/typical_view.tcl flow/mode_sdc.tcl flow/scan_def.tcl scripts/handoff.sh \
+                  constraints/coreg_func.sdc constraints/coreg_shift.sdc /opt/signoff/sdc.tcl $(wildcard $(HANDOFF_RC_RULES))
+HANDOFF_LIB_KEY := $(if $(PNR_FROM_LIB),$(LIB_HASH),$(call hash,$(HANDOFF_TYPICAL_LIB)))
+HANDOFF_HASH := $(call hash,$(HANDOFF_INPUTS),$(GDS_HASH) $(LIB_HASH) $(HANDOFF_LIB_KEY) $(HANDOFF_TYPICAL_NOTE))
+HANDOFF_FILES := coreg.gds coreg.lef coreg.def coreg.odb coreg.v coreg_power.v \
+                 coreg_ss_100C_1v60.lib coreg_ff_n40C_1v95.lib coreg_max.spef coreg_min.spef \
+                 $(if $(HANDOFF_TYPICAL_NOTE),,coreg_tt_025C_1v80.lib coreg_nom.spef) \
+                 coreg_func.sdc coreg_shift.sdc coreg.scandef coreg_scan_chains.txt \
+                 cells_qualified.txt cells_clock_tree.txt cells_removed.txt cells_summary.txt make_cell_list.tcl \
+                 manifest.txt
+HANDOFF_STAMP := $(call stamp,$(HANDOFF_DIR),$(HANDOFF_HASH),$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)))
+
+# $(call handoff_session,script,log name,more variables)
+define handoff_session
+	$(PNR_ENV) DESIGN_DB=$(PNR_FINAL_DB) $(3) $(PNR) $(1) > $(HANDOFF_LOG_DIR)/$(2).log 2>&1 || { tail -40 $(HANDOFF_LOG_DIR)/$(2).log; exit 1; }
+endef
+
+# A mode's constraints are written resolved, then read back alone
+define handoff_sdc
+	$(call handoff_session,flow/mode_sdc.tcl,$(1),SDC_FILE=constraints/coreg_$(1).sdc SDC_OUT=$(HANDOFF_DIR)/coreg_$(1).sdc)
+	$(call handoff_session,flow/mode_sdc.tcl,$(1)_reread,SDC_FILE=$(HANDOFF_DIR)/coreg_$(1).sdc)
+endef
+
+ifeq ($(HANDOFF_TYPICAL_NOTE),)
+HANDOFF_TYPICAL = $(call handoff_session,flow/typical_view.tcl,typical,HANDOFF_DIR=$(HANDOFF_DIR) \
+                    RC_RULES=$(HANDOFF_RC_RULES) SDC_FILE=$(PNR_FINAL_DIR)/views.sdc)
+else
+HANDOFF_TYPICAL = @echo "handoff: no typical view, since $(HANDOFF_TYPICAL_NOTE)"
+endif
+
+$(HANDOFF_STAMP): $(FINAL_STAMP) $(GDS_STAMP) | $(LIB_STAMP)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
+	$(HANDOFF_TYPICAL)
+	$(call handoff_sdc,func)
+	$(call handoff_sdc,shift)
+	$(call handoff_session,flow/scan_def.tcl,scan,SCAN_DEF=$(HANDOFF_DIR)/coreg.scandef \
+	  SCAN_REPORT=$(HANDOFF_DIR)/coreg_scan_chains.txt SCAN_ORDER=$(PNR_DIR)/scan_chains.txt)
+	cat $(HANDOFF_DIR)/coreg_scan_chains.txt
+	bash scripts/handoff.sh $(PNR_FINAL_DIR) $(BUILD)/lib $(HANDOFF_LOG_DIR) $(HANDOFF_DIR) "$(HANDOFF_TYPICAL_NOTE)"
+	touch $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_STAMP)

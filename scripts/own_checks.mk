@@ -79,4 +79,5 @@ own-tests-layout:
 	@status=0; \
 	SIM="$(SIM_RUN)" bash tests/scan_shift.sh $(OWN_NETLIST) $(OWN_CHAINS) || status=1; \
 	env $(PNR_ENV) PNR_DIR=$(OWN_LAYOUT) PNR="$(PNR)" bash tests/floorplan_check.sh $(OWN_DEF) || status=1; \
+	env PNR="$(PNR)" bash tests/scan_def.sh $(OWN_LAYOUT)/10_eco.odb $(OWN_CHAINS) || status=1; \
 	exit $$status
