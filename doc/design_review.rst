@@ -87,7 +87,7 @@ C2   No constraint can relax the 40 ps limit of the SRAM      high     Drivers a
      address pins: the timer keeps the Liberty's limit                 [[timing.macro_pin]], held to the design's 0.5 ns.
 C3   A sticky clear lasts two core cycles, so an event in     medium   The core clears on the first edge of the pulse only.         test=axil (race swept; the     fixed
      the second cycle is cleared                                                                                                    bench cannot see the cycle)
-C4   Vertical met4 straps cross the macros' met4 signal pins  medium   met4 straps stop short of the macros' north and south edges. sign-off routing and LVS       open
+C4   Vertical met4 straps cross the macros' met4 signal pins  medium   met4 straps stop short of the macros' north and south edges. sign-off routing and LVS       passes
 C5   A table write at the pins when the core reset asserts    medium   Outcome stated: SLVERR, never performed after the reset, a   test=core_reset                passes
      is performed but answered SLVERR                                  write already at the macro keeps its value.
 C6   At TAPS = 8 the kernel sum wraps in one corner            medium   v is defined modulo 2^20, in the RTL and the model alike.    model tests                    fixed
@@ -110,18 +110,21 @@ C15  SRAM timing rests on a typical-only view                 low      Marked as
 Review of the eight-tap floorplan
 =================================
 
+The six-tap floorplan keeps these fixes, and the status column gives what
+run r07 showed for each.
+
 ==== ======================================================== ======== ============================================================ ============================== ==========
 Item Failing case                                             Severity Fix                                                          Covered by                     Status
 ==== ======================================================== ======== ============================================================ ============================== ==========
 F1   176 limited SRAM pins: a buf_8 10 um away gives 52 ps,   high     One driver against each pin (38 to 40 ps at ss, estimate),   sign-off electrical check,     open
      an abutting chain 38 to 40 ps, against 40 ps                      pins listed with the reason.                                 floorplan check
-F2   No met4 strap offset clears the macros' 107 met4 pins    medium   Straps stop short of the macros' north and south edges.      sign-off routing               open
-F3   Channels built as halos hold no rows, so capture flops   medium   Channels hold rows, with a halo of a few microns; the south  floorplan check, electrical    open
+F2   No met4 strap offset clears the macros' 107 met4 pins    medium   Straps stop short of the macros' north and south edges.      sign-off routing               passes
+F3   Channels built as halos hold no rows, so capture flops   medium   Channels hold rows, with a halo of a few microns; the south  floorplan check, electrical    passes
      land 263 um from the dout pins (57 fF)                            strip gets about 120 um.
-F4   Taps left out of the 48% arithmetic (49.0% actual)       medium   Taps counted; core and die stated apart.                     floorplan check (utilization)  open
-F5   The latency figure could be read as 10 or 11 cycles      low      Counted from the cycle of the read at the pins to the cycle  latency script                 open
+F4   Taps left out of the 48% arithmetic (49.0% actual)       medium   Taps counted; core and die stated apart.                     floorplan check (utilization)  passes
+F5   The latency figure could be read as 10 or 11 cycles      low      Counted from the cycle of the read at the pins to the cycle  latency script                 passes
                                                                        on m_axis, both included: 11.
-F6   The phasor's reramp data crosses 2.1 mm with no stage    low      The unfold register sits at the reramp; 6.5 to 7 ns of       sign-off timing                open
+F6   The phasor's reramp data crosses 2.1 mm with no stage    low      The unfold register sits at the reramp; 6.5 to 7 ns of       sign-off timing                passes
                                                                        11.3 ns estimated.
 F7   Orientations of u_phasor and u_lb4 missing; deramp       low      R0 for both; picture redrawn.                                floorplan check                fixed
      drawn apart from the phasor
