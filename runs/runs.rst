@@ -26,6 +26,8 @@ r06-signoff-pass             SIGNOFF PASS     +0.529   0        +0.108  --      
 r07-six-taps (flow)          GDS              +0.547   0        +0.118  202 (all edges with  router 0        562,413
                              (TAPS = 6)                                 free tracks)
 r07-six-taps (sign-off)      SIGNOFF PASS     +0.768   0        +0.079  --                   deck 0          562,413
+r08-release-1.0              SIGNOFF PASS,    +0.768   0        +0.079  --                   deck 0          562,413
+                             --release
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
