@@ -38,7 +38,7 @@ s_axil_wready     1     out    cfg_clk
 s_axil_bresp      2     out    cfg_clk   OKAY (0) or SLVERR (2)
 s_axil_bvalid     1     out    cfg_clk
 s_axil_bready     1     in     cfg_clk
-s_axil_araddr     16    in     cfg_clk
+s_axil_araddr     16    in     cfg_clk   byte address, bits 1:0 ignored
 s_axil_arvalid    1     in     cfg_clk
 s_axil_arready    1     out    cfg_clk
 s_axil_rdata      32    out    cfg_clk
@@ -55,24 +55,31 @@ Both streams follow AXI4-Stream: a transfer happens at a rising edge of
 core_clk where valid and ready are both high. The engine never withdraws
 m_axis_tvalid or changes m_axis_tdata before the transfer, and expects the
 same of the source on s_axis. The AXI4-Lite slave takes one write and one
-read at a time. AWADDR and WDATA may arrive in either order or together.
+read at a time. AWADDR and WDATA may arrive in either order or together, and
+a write is presented from the first cycle in which both are valid. Two
+accesses are to the same address when they select the same register (bits
+15:2 equal). Whether an access answers SLVERR depends on its address and the
+state of the engine only, never on WSTRB or WDATA.
 
 Registers
 =========
 
 Byte addresses, 32-bit words. Reserved bits read 0. An address that is not
-listed answers SLVERR, reads 0 and changes nothing.
+listed answers SLVERR, reads 0 and changes nothing. Bits 1:0 of an address
+are ignored, so byte addresses 0x0000 to 0x0003 all select ID and 0x0004 to
+0x0007 select STATUS.
 
 ======= ============ ====== ======== =====================================================
 Offset  Name         Access Reset    Fields
 ======= ============ ====== ======== =====================================================
-0x0000  ID           RO     see text 31:16 0x4352, 15:8 version 0x01, 7:0 TAPS
+0x0000  ID           RO     see text 31:16 0x4352, 15:8 version 0x02 (0x01 in release
+                                     1.0), 7:0 TAPS
 0x0004  STATUS       RO     see text 0 IDLE, 1 BURST, 2 PENDING, 3 CORE_RESET
 0x0008  STICKY       W1C    0x0      0 DERAMP_SAT, 1 RERAMP_SAT, 2 CLAMP, 3 FRAMING,
                                      4 DISCARD
 0x000C  COMMIT       RW1S   0x0      0 COMMIT: write 1 to commit the set, reads PENDING
 0x0010  TILE_LINES   RW     16       10:0 N, lines per tile; a value below 16 is stored
-                                     as 16
+                                     as 16 (see text)
 0x0014  TILE_CTRL    RW     0x0      3:0 LAG (L), 8 LAST (the tile ends the burst)
 0x0020  SEED_K0_LO   RW     0x0      31:0 of K seed 0 (value at bin 0)
 0x0024  SEED_K0_HI   RW     0x0      7:0 are bits 39:32 of K seed 0
@@ -84,11 +91,16 @@ Offset  Name         Access Reset    Fields
 0x3000  COEF1        table  kept     512 words of u_coef1
 ======= ============ ====== ======== =====================================================
 
-ID always reads 0x43520106: 0x4352, version 0x01 and the kernel
-length TAPS = 6 in bits 7:0.
+ID always reads 0x43520206 in release 1.1: 0x4352, version 0x02 and the
+kernel length TAPS = 6 in bits 7:0. Release 1.0 reads 0x43520106
+(version 0x01).
 
 Seed i of polynomial P (K, T, D for P = 0, 1, 2; i = 0 to 3) has its low
-word at 0x0020 + 0x20 P + 8 i and its high byte at the next word. The
+word at 0x0020 + 0x20 P + 8 i and its high byte at the next word.
+TILE_LINES takes the floor of 16 after the strobes have merged the new
+bytes with the old value, so N should be written in one write with
+WSTRB[1:0] = 11. Written a byte at a time, 256 can become 272 (16 after the
+first byte, then 0x110). The
 scales are in the specification (Arithmetic). TILE_LINES, TILE_CTRL and the
 seeds form the tile set, the register set of the next tile.
 
@@ -100,7 +112,11 @@ STATUS bits:
   flush).
 * PENDING: a set is committed and not yet taken.
 * CORE_RESET: the core domain is in reset (its synchronizer's output is
-  asserted). While it is 1, IDLE reads 0, so STATUS reads 0x8.
+  asserted). It reads 1 from the second core_clk edge after core_rst_n
+  falls to the second core_clk edge after it rises. The commit handshake
+  is cleared with it, so PENDING reads 0 during a core reset and stays 0
+  until the next COMMIT. A COMMIT written before CORE_RESET reads 1 is lost
+  with the reset. While CORE_RESET is 1, IDLE reads 0, so STATUS reads 0x8.
   Out of reset and idle, STATUS reads 0x1.
 
 STICKY bits are set by the events named in the specification and cleared by
@@ -112,10 +128,33 @@ Outcomes where requests meet
 ============================================= ===========================================
 Case                                          Outcome
 ============================================= ===========================================
-Write and read to one address presented in    The write is performed first, and the read
-the same cycle                                returns the register's value after the
-                                              write (for STICKY, the bits left set).
-A write to ID or STATUS                       OKAY, ignored.
+A write and a read presented in the same      The write is performed first, and the read
+cycle, with no write response waiting         returns values after the write (for
+                                              STICKY, the bits left set). This holds for
+                                              any two addresses, for example a COMMIT
+                                              write and a STATUS read (PENDING reads 1).
+A write to ID or STATUS                       SLVERR, nothing changes. This holds for
+                                              every strobe pattern, WSTRB = 0 included,
+                                              and for every address that selects the
+                                              register. Release 1.0 answered OKAY and
+                                              also changed nothing.
+A write to ID or STATUS and a read of the     The write answers SLVERR and the read
+same address presented in the same cycle      answers OKAY with the register's value (ID
+                                              0x43520206), in either order.
+A write to ID or STATUS while CORE_RESET is   SLVERR, nothing changes, as at any other
+1 or while PENDING is 1                       time. STATUS reads as before the write
+                                              (0x8 during a core reset).
+A write response (SLVERR included) while      BVALID and BRESP stay unchanged until the
+BREADY is low                                 response is taken or a cfg reset drops it.
+                                              No further write is accepted meanwhile. A
+                                              read is accepted and answered, and returns
+                                              values before any write still waiting. A
+                                              core reset does not affect the response.
+A read response while RREADY is low           RVALID, RRESP and RDATA stay unchanged
+                                              until the response is taken or a cfg reset
+                                              drops it. No further read is accepted
+                                              meanwhile. A write is accepted and
+                                              answered.
 A write to the tile set while PENDING is 1    SLVERR, the register is unchanged. Wait for
                                               PENDING to clear before writing the next set.
 A write of 1 to COMMIT while PENDING is 1     OKAY, no effect (the set stays committed
