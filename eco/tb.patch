@@ -1,0 +1,397 @@
+Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer SLVERR and change nothing
+
+--- a/tb/coreg_tb.sv
++++ b/tb/coreg_tb.sv
+@@ -15,7 +15,7 @@
+   localparam logic [15:0] COEF0_ADDR = 16'h2000;
+   localparam logic [15:0] COEF1_ADDR = 16'h3000;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h4352_0106;
++  localparam logic [31:0] ID_VALUE = 32'h4352_0206;
+ 
+   // STATUS bits
+   localparam logic [31:0] IDLE = 32'h1;
+@@ -584,12 +584,12 @@
+   endtask
+ 
+   task automatic write_expect(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+-                              input logic [1:0] expect_resp);
++                              input logic [1:0] expect_resp, input string label = "");
+     logic [1:0] resp;
+     axil_write(addr, data, strb, resp);
+     if (resp !== expect_resp) begin
+-      fail($sformatf("write of %h strobes %b to %h answered %0d, expected %0d",
+-                     data, strb, addr, resp, expect_resp));
++      fail($sformatf("%swrite of %h strobes %b to %h answered %0d, expected %0d",
++                     label == "" ? "" : {label, ": "}, data, strb, addr, resp, expect_resp));
+     end
+   endtask
+ 
+@@ -598,16 +598,156 @@
+   endtask
+ 
+   task automatic read_expect(input logic [15:0] addr, input logic [31:0] expect_data,
+-                             input logic [1:0] expect_resp);
++                             input logic [1:0] expect_resp, input string label = "");
+     logic [31:0] data;
+     logic [1:0]  resp;
+     axil_read(addr, data, resp);
+     if (resp !== expect_resp || data !== expect_data) begin
+-      fail($sformatf("read of %h returned %h response %0d, expected %h response %0d",
+-                     addr, data, resp, expect_data, expect_resp));
++      fail($sformatf("%sread of %h returned %h response %0d, expected %h response %0d",
++                     label == "" ? "" : {label, ": "}, addr, data, resp, expect_data, expect_resp));
+     end
+   endtask
+ 
++  // Write to ID or STATUS. It must answer SLVERR and leave both registers
++  // as they were.
++  task automatic read_only_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
++                                 input logic [31:0] expect_status, input string when,
++                                 input int address_delay = 0, input int data_delay = 0);
++    logic [1:0] resp;
++    string      name;
++    string      order;
++    string      label;
++    name = "ID";
++    if (addr[2]) begin
++      name = "STATUS";
++    end
++    order = "with AW and W together";
++    if (address_delay > data_delay) begin
++      order = "with AW late";
++    end else if (address_delay < data_delay) begin
++      order = "with W late";
++    end
++    label = $sformatf("%s write to %h strobes %b %s %s", name, addr, strb, order, when);
++    axil_write(addr, data, strb, resp, address_delay, data_delay);
++    if (resp !== SLVERR) begin
++      fail($sformatf("%s answered %0d, expected SLVERR", label, resp));
++    end
++    read_expect(ID_ADDR, ID_VALUE, OKAY, label);
++    read_expect(STATUS_ADDR, expect_status, OKAY, label);
++  endtask
++
++  // Write whose response is held with BREADY low for hold cycles. A second
++  // write waits on AW and W meanwhile and must not be accepted before the
++  // release.
++  task automatic write_held(input logic [15:0] addr, input logic [31:0] data, input int hold,
++                            input logic [15:0] next_addr, input logic [31:0] next_data,
++                            output logic [1:0] resp, output logic [1:0] next_resp);
++    bit    address_done;
++    bit    data_done;
++    bit    accepted;
++    int    cycles;
++    string label;
++    label = $sformatf("write to %h with BREADY low", addr);
++    off_edge();
++    s_axil_awaddr = addr;
++    s_axil_awvalid = 1'b1;
++    s_axil_wdata = data;
++    s_axil_wstrb = 4'hF;
++    s_axil_wvalid = 1'b1;
++    s_axil_bready = 1'b0;
++    address_done = 1'b0;
++    data_done = 1'b0;
++    cycles = 0;
++    resp = 2'bxx;
++    next_resp = 2'bxx;
++
++    // First write
++    forever begin
++      @(posedge cfg_clk);
++      if (s_axil_bvalid === 1'b1) begin
++        if (!(address_done && data_done)) begin
++          fail($sformatf("%s: response before its address and data", label));
++        end
++        resp = s_axil_bresp;
++        break;
++      end
++      if (s_axil_awvalid && s_axil_awready === 1'b1) begin
++        address_done = 1'b1;
++      end
++      if (s_axil_wvalid && s_axil_wready === 1'b1) begin
++        data_done = 1'b1;
++      end
++      cycles++;
++      if (cycles > AXIL_TIMEOUT) begin
++        fail($sformatf("%s: not answered", label));
++        break;
++      end
++      off_edge();
++      s_axil_awvalid = !address_done;
++      s_axil_wvalid = !data_done;
++    end
++
++    // Response held, second write presented
++    off_edge();
++    s_axil_awaddr = next_addr;
++    s_axil_awvalid = 1'b1;
++    s_axil_wdata = next_data;
++    s_axil_wvalid = 1'b1;
++    address_done = 1'b0;
++    data_done = 1'b0;
++    accepted = 1'b0;
++    for (int k = 1; k <= hold; k++) begin
++      @(posedge cfg_clk);
++      if (s_axil_bvalid !== 1'b1 || s_axil_bresp !== resp) begin
++        fail($sformatf("%s: BVALID %b BRESP %0d after %0d cycles held, expected 1 and %0d",
++                       label, s_axil_bvalid, s_axil_bresp, k, resp));
++      end
++      if ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1)) begin
++        if (!accepted) begin
++          fail($sformatf("%s: write to %h accepted %0d cycles into the hold", label, next_addr, k));
++        end
++        accepted = 1'b1;
++        address_done = address_done || s_axil_awready === 1'b1;
++        data_done = data_done || s_axil_wready === 1'b1;
++      end
++      off_edge();
++      s_axil_awvalid = !address_done;
++      s_axil_wvalid = !data_done;
++    end
++
++    // Release, then the second write
++    s_axil_bready = 1'b1;
++    cycles = 0;
++    forever begin
++      @(posedge cfg_clk);
++      if (s_axil_bvalid === 1'b1 && cycles > 0) begin
++        if (!(address_done && data_done)) begin
++          fail($sformatf("%s: response to %h before its address and data", label, next_addr));
++        end
++        next_resp = s_axil_bresp;
++        break;
++      end
++      if (s_axil_awvalid && s_axil_awready === 1'b1) begin
++        address_done = 1'b1;
++      end
++      if (s_axil_wvalid && s_axil_wready === 1'b1) begin
++        data_done = 1'b1;
++      end
++      cycles++;
++      if (cycles > AXIL_TIMEOUT) begin
++        fail($sformatf("%s: write to %h not answered after the release", label, next_addr));
++        break;
++      end
++      off_edge();
++      s_axil_awvalid = !address_done;
++      s_axil_wvalid = !data_done;
++    end
++    off_edge();
++    s_axil_awvalid = 1'b0;
++    s_axil_wvalid = 1'b0;
++    s_axil_bready = 1'b0;
++  endtask
++
+   task automatic read_reg(input logic [15:0] addr, output logic [31:0] data);
+     logic [1:0] resp;
+     axil_read(addr, data, resp);
+@@ -1242,6 +1382,10 @@
+         write_expect(COMMIT_ADDR, 32'h1, 4'hF, SLVERR);
+         read_expect(COMMIT_ADDR, 32'h0, OKAY);
+         read_expect(STATUS_ADDR, CORE_RESET, OKAY);
++        read_only_write(ID_ADDR, ~ID_VALUE, 4'hF, CORE_RESET, "in core reset");
++        read_only_write(16'h0001, ~ID_VALUE, 4'b0000, CORE_RESET, "in core reset", 0, 2);
++        read_only_write(STATUS_ADDR, 32'h0, 4'b0001, CORE_RESET, "in core reset", 2, 0);
++        read_only_write(16'h0006, ~CORE_RESET, 4'hF, CORE_RESET, "in core reset");
+ 
+         // Release, with a table write in the first cycle after it
+         @(posedge cfg_clk);
+@@ -1352,6 +1496,13 @@
+         commit();
+         commit_cycle[1] = axil_last_accept_cycle;
+ 
++        // Writes to ID and STATUS while tile 1 waits
++        read_only_write(ID_ADDR, ~ID_VALUE, 4'hF, BURST | PENDING, "while PENDING mid-burst");
++        read_only_write(16'h0003, ~ID_VALUE, 4'b1000, BURST | PENDING, "while PENDING mid-burst", 0, 2);
++        read_only_write(STATUS_ADDR, ~(BURST | PENDING), 4'hF, BURST | PENDING, "while PENDING mid-burst", 2, 0);
++        read_only_write(16'h0005, 32'h0, 4'b0000, BURST | PENDING, "while PENDING mid-burst");
++        read_expect(COMMIT_ADDR, 32'h1, OKAY, "COMMIT after writes to ID and STATUS while PENDING mid-burst");
++
+         // Tile 2 start presented before the commit
+         wait_not_pending();
+         write_set(2);
+@@ -1453,14 +1604,18 @@
+     logic [1:0]  resp;
+     logic [31:0] read_data;
+     logic [1:0]  read_resp;
+-    logic [15:0] unmapped [0:13];
++    logic [1:0]  next_resp;
++    logic [15:0] unmapped [0:15];
++    logic [3:0]  strobes [0:5];
++    logic [15:0] address;
+     logic [31:0] set_value;
+     int          writes_before;
+ 
+-    // ID and reset values
+-    read_expect(ID_ADDR, ID_VALUE, OKAY);
+-    read_expect(16'h0002, ID_VALUE, OKAY);
+-    read_expect(STATUS_ADDR, IDLE, OKAY);
++    // ID and reset values, at every address of ID and STATUS
++    for (int k = 0; k < 4; k++) begin
++      read_expect(16'(ID_ADDR + k), ID_VALUE, OKAY, "ID");
++      read_expect(16'(STATUS_ADDR + k), IDLE, OKAY, "STATUS after reset");
++    end
+     read_expect(STICKY_ADDR, 32'h0, OKAY);
+     read_expect(COMMIT_ADDR, 32'h0, OKAY);
+     read_expect(LINES_ADDR, 32'd16, OKAY);
+@@ -1469,11 +1624,61 @@
+       read_expect(16'(SEED_ADDR + 4 * k), 32'h0, OKAY);
+     end
+ 
+-    // Read-only registers keep their values
+-    axil_write(ID_ADDR, 32'hFFFF_FFFF, 4'hF, resp);
+-    axil_write(STATUS_ADDR, 32'hFFFF_FFFF, 4'hF, resp);
+-    read_expect(ID_ADDR, ID_VALUE, OKAY);
+-    read_expect(STATUS_ADDR, IDLE, OKAY);
++    // Writes to ID and STATUS. Every address of both meets every strobe
++    // pattern, and each of them meets all three channel orders.
++    write_reg(LINES_ADDR, 32'h123);
++    write_reg(CTRL_ADDR, 32'h105);
++    write_reg(SEED_ADDR, 32'hA5A5_5A5A);
++    strobes = '{4'b1111, 4'b0000, 4'b0001, 4'b1000, 4'b0110, 4'b1001};
++    for (int a = 0; a < 8; a++) begin
++      address = 16'(ID_ADDR + a);
++      foreach (strobes[k]) begin
++        case ((a + k) % 3)
++          0: read_only_write(address, a < 4 ? ~ID_VALUE : ~IDLE, strobes[k], IDLE, "while idle");
++          1: read_only_write(address, a < 4 ? ~ID_VALUE : ~IDLE, strobes[k], IDLE, "while idle", 0, 2);
++          default: read_only_write(address, a < 4 ? ~ID_VALUE : ~IDLE, strobes[k], IDLE, "while idle", 3, 0);
++        endcase
++      end
++    end
++    read_expect(STICKY_ADDR, 32'h0, OKAY, "STICKY after writes to ID and STATUS");
++    read_expect(COMMIT_ADDR, 32'h0, OKAY, "COMMIT after writes to ID and STATUS");
++    read_expect(LINES_ADDR, 32'h123, OKAY, "TILE_LINES after writes to ID and STATUS");
++    read_expect(CTRL_ADDR, 32'h105, OKAY, "TILE_CTRL after writes to ID and STATUS");
++    read_expect(SEED_ADDR, 32'hA5A5_5A5A, OKAY, "SEED_K0_LO after writes to ID and STATUS");
++
++    // Held write response, with a read served and a second write kept out
++    // until BREADY rises
++    fork
++      write_held(ID_ADDR, ~ID_VALUE, 20, LINES_ADDR, 32'h99, resp, next_resp);
++      begin
++        wait (s_axil_bvalid === 1'b1);
++        read_expect(LINES_ADDR, 32'h123, OKAY, "TILE_LINES read while an ID write response is held");
++        read_expect(ID_ADDR, ID_VALUE, OKAY, "ID read while an ID write response is held");
++        if (s_axil_bvalid !== 1'b1) begin
++          fail("reads while an ID write response is held were not answered before its release");
++        end
++      end
++    join
++    if (resp !== SLVERR || next_resp !== OKAY) begin
++      fail($sformatf("held ID write answered %0d and the write after it %0d, expected SLVERR then OKAY",
++                     resp, next_resp));
++    end
++    read_expect(LINES_ADDR, 32'h99, OKAY, "TILE_LINES written after a held ID write response");
++    fork
++      write_held(16'h0006, ~IDLE, 8, CTRL_ADDR, 32'h3, resp, next_resp);
++      begin
++        wait (s_axil_bvalid === 1'b1);
++        read_expect(STATUS_ADDR, IDLE, OKAY, "STATUS read while a STATUS write response is held");
++        if (s_axil_bvalid !== 1'b1) begin
++          fail("read while a STATUS write response is held was not answered before its release");
++        end
++      end
++    join
++    if (resp !== SLVERR || next_resp !== OKAY) begin
++      fail($sformatf("held STATUS write answered %0d and the write after it %0d, expected SLVERR then OKAY",
++                     resp, next_resp));
++    end
++    read_expect(CTRL_ADDR, 32'h3, OKAY, "TILE_CTRL written after a held STATUS write response");
+ 
+     // Reserved bits read 0
+     write_reg(LINES_ADDR, 32'hFFFF_FFFF);
+@@ -1558,8 +1763,8 @@
+     write_reg(table_address(0), 32'h0000_0001);
+     write_reg(table_address(512), 32'h0000_0002);
+     write_reg(table_address(1024), 32'h0000_0003);
+-    unmapped = '{16'h0018, 16'h001C, 16'h0080, 16'h0090, 16'h0094, 16'h0100, 16'h0FFC,
+-                 16'h1800, 16'h2800, 16'h3800, 16'h4000, 16'h4010, 16'h8014, 16'hFFFC};
++    unmapped = '{16'h0018, 16'h001B, 16'h001C, 16'h0080, 16'h0082, 16'h0090, 16'h0094, 16'h0100,
++                 16'h0FFC, 16'h1800, 16'h2800, 16'h3800, 16'h4000, 16'h4010, 16'h8014, 16'hFFFC};
+     foreach (unmapped[i]) begin
+       read_expect(unmapped[i], 32'h0, SLVERR);
+       write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+@@ -1599,6 +1804,42 @@
+     if (read_resp !== OKAY || read_data !== 32'h0BAD_F00D) begin
+       fail($sformatf("table read beside a write returned %h response %0d, expected the written 0BADF00D", read_data, read_resp));
+     end
++    @(posedge cfg_clk);
++    fork
++      axil_write(ID_ADDR, ~ID_VALUE, 4'hF, resp);
++      axil_read(ID_ADDR, read_data, read_resp);
++    join
++    if (resp !== SLVERR || read_resp !== OKAY || read_data !== ID_VALUE) begin
++      fail($sformatf("ID write answered %0d and the read beside it %h response %0d, expected SLVERR and %h OKAY",
++                     resp, read_data, read_resp, ID_VALUE));
++    end
++    @(posedge cfg_clk);
++    fork
++      axil_write(16'h0003, 32'h0, 4'b0000, resp);
++      axil_read(16'h0003, read_data, read_resp);
++    join
++    if (resp !== SLVERR || read_resp !== OKAY || read_data !== ID_VALUE) begin
++      fail($sformatf("ID write at 0003 answered %0d and the read beside it %h response %0d, expected SLVERR and %h OKAY",
++                     resp, read_data, read_resp, ID_VALUE));
++    end
++    @(posedge cfg_clk);
++    fork
++      axil_write(STATUS_ADDR, ~IDLE, 4'hF, resp);
++      axil_read(STATUS_ADDR, read_data, read_resp);
++    join
++    if (resp !== SLVERR || read_resp !== OKAY || read_data !== IDLE) begin
++      fail($sformatf("STATUS write answered %0d and the read beside it %h response %0d, expected SLVERR and %h OKAY",
++                     resp, read_data, read_resp, IDLE));
++    end
++    @(posedge cfg_clk);
++    fork
++      axil_write(16'h0005, 32'h0, 4'b0001, resp);
++      axil_read(16'h0005, read_data, read_resp);
++    join
++    if (resp !== SLVERR || read_resp !== OKAY || read_data !== IDLE) begin
++      fail($sformatf("STATUS write at 0005 answered %0d and the read beside it %h response %0d, expected SLVERR and %h OKAY",
++                     resp, read_data, read_resp, IDLE));
++    end
+ 
+     // Tile set locked while PENDING
+     load_case("fullscale");
+@@ -1606,6 +1847,11 @@
+     commit();
+     read_expect(COMMIT_ADDR, 32'h1, OKAY);
+     read_expect(STATUS_ADDR, IDLE | PENDING, OKAY);
++    read_only_write(ID_ADDR, ~ID_VALUE, 4'hF, IDLE | PENDING, "while PENDING");
++    read_only_write(16'h0002, ~ID_VALUE, 4'b0000, IDLE | PENDING, "while PENDING", 2, 0);
++    read_only_write(STATUS_ADDR, 32'h0, 4'b0001, IDLE | PENDING, "while PENDING", 0, 2);
++    read_only_write(16'h0007, ~(IDLE | PENDING), 4'hF, IDLE | PENDING, "while PENDING");
++    read_expect(COMMIT_ADDR, 32'h1, OKAY, "COMMIT after writes to ID and STATUS while PENDING");
+     write_expect(LINES_ADDR, 32'd20, 4'hF, SLVERR);
+     read_expect(LINES_ADDR, case_sets[0] & 32'h7FF, OKAY);
+     write_expect(CTRL_ADDR, 32'h3, 4'hF, SLVERR);
+@@ -1648,6 +1894,14 @@
+     read_expect(COMMIT_ADDR, 32'h0, OKAY);
+     read_expect(table_address(1024 + 256 + 44), case_tables[1024 + 256 + 44] ^ 32'hF000_F000, OKAY);
+ 
++    // STICKY clears the bits written 1 under a strobe
++    write_expect(STICKY_ADDR, 32'hFFFF_FFFF, 4'b0000, OKAY, "STICKY W1C without strobes");
++    read_expect(STICKY_ADDR, case_info[3], OKAY, "STICKY W1C without strobes");
++    write_expect(STICKY_ADDR, 32'h0, 4'hF, OKAY, "STICKY W1C of zeros");
++    read_expect(STICKY_ADDR, case_info[3], OKAY, "STICKY W1C of zeros");
++    write_expect(16'h000A, DERAMP_SAT, 4'b0001, OKAY, "STICKY W1C of DERAMP_SAT at 000A");
++    read_expect(STICKY_ADDR, case_info[3] & ~DERAMP_SAT, OKAY, "STICKY W1C of DERAMP_SAT at 000A");
++
+     // Sticky event meeting a clear
+     write_reg(STICKY_ADDR, 32'hFFFF_FFFF);
+     sticky_clear_race();
+--- a/tests/reset_x_tb.sv
++++ b/tests/reset_x_tb.sv
+@@ -8,7 +8,7 @@
+   localparam int IDLE_CYCLES = 64;
+   localparam logic [15:0] ID_ADDR = 16'h0000;
+   localparam logic [15:0] LINES_ADDR = 16'h0010;
+-  localparam logic [31:0] ID_VALUE = 32'h4352_0106;
++  localparam logic [31:0] ID_VALUE = 32'h4352_0206;
+ 
+   logic        core_clk;
+   logic        cfg_clk;
