@@ -69,6 +69,9 @@ $(SYNTH_STAMP): | $(LIB_STAMP)
 # Layout stages
 -include flow/flow.mk
 
+# Release 1.1, the ECO on the release 1.0 layout
+include eco/eco.mk
+
 # Equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_DIR)/coreg.v
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
@@ -102,12 +105,13 @@ $(EQUIV_PLACE_STAMP): $(PLACE_STAMP) | $(SYNTH_STAMP)
 # Testbench in Verilator, as the sign-off runs it: one build, then every run
 # of design.json with the clock period last. A run passes when its last line
 # is BENCH PASS and nothing reports an error.
-BENCH_DIR := $(BUILD)/bench
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_DESIGN ?= design.json
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
                    --x-initial unique --x-assign unique -j 4 -Irtl -Itb
 BENCH_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-BENCH_HASH := $(call hash,$(RTL) $(BENCH_FILES) $(sort $(wildcard tests/cases/*/*.hex)) design.json,$(BENCH_VERILATOR) $(PERIOD_NS))
+BENCH_HASH := $(call hash,$(RTL) $(BENCH_FILES) $(sort $(wildcard tests/cases/*/*.hex)) $(BENCH_DESIGN),$(BENCH_VERILATOR) $(PERIOD_NS))
 BENCH_STAMP := $(call stamp,$(BENCH_DIR),$(BENCH_HASH),)
 
 bench: $(BENCH_STAMP)
@@ -128,7 +132,7 @@ $(BENCH_STAMP):
 	    else \
 	        echo "FAIL $$name: $$last"; failed=$$((failed + 1)); \
 	    fi; \
-	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	done < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN)); \
 	test $$failed -eq 0
 	touch $@
 

@@ -93,7 +93,7 @@ views=(
 )
 manifest=$out/manifest.txt
 {
-    echo "coreg hand-off views"
+    echo "${HANDOFF_TITLE:-coreg hand-off views}"
     echo
     printf '%-24s %-50s %-26s %12s  %s\n' file view "corner or mode" bytes sha256
     listed=(manifest.txt)

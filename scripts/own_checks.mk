@@ -2,7 +2,8 @@
 # does not measure. Each writes a line to $(OWN_DIR)/summary.txt, and a
 # check that cannot run fails.
 
-OWN_DIR := $(BUILD)/own_checks
+OWN_DIR ?= $(BUILD)/own_checks
+OWN_TESTS ?= tests
 OWN_LAYOUT ?= $(or $(PNR_DIR),$(BUILD)/pnr)
 OWN_NETLIST ?= $(OWN_LAYOUT)/final/coreg.v
 OWN_DEF ?= $(OWN_LAYOUT)/final/coreg.def
@@ -40,7 +41,7 @@ own-check-scan_shift:
 own-check-reset_x:
 	@$(OWN_RUN) reset_x "$(OWN_LIMIT_reset_x)" \
 	    bash scripts/run_bench.sh $(OWN_DIR)/reset_x/sim.log top=reset_x_tb cells=yes \
-	    $(OWN_SRAM_MODEL) $(OWN_NETLIST) tests/reset_x_tb.sv
+	    $(OWN_SRAM_MODEL) $(OWN_NETLIST) $(OWN_TESTS)/reset_x_tb.sv
 
 # Hold buffers and cells of the routed design
 own-check-hold_share:
@@ -55,7 +56,7 @@ own-check-cell_list: lib
 own-check-latency:
 	@$(OWN_RUN) latency "$(OWN_LIMIT_latency)" \
 	    bash scripts/run_bench.sh $(OWN_DIR)/latency/sim.log top=latency_tb cells=yes \
-	    $(RTL) $(OWN_SRAM_MODEL) tests/latency_tb.sv +limit=12
+	    $(RTL) $(OWN_SRAM_MODEL) $(OWN_TESTS)/latency_tb.sv +limit=12
 
 # Floorplan targets on the routed DEF, without rebuilding it
 own-check-floorplan: PNR_THREADS = $(OWN_THREADS)
