@@ -173,6 +173,7 @@ ci:
 	$(call ci_step,script tests,$(MAKE) --no-print-directory test)
 	$(call ci_step,model tests,python3 -m pytest -q model/)
 	$(call ci_step,bench coverage and mutants,$(MAKE) --no-print-directory signoff-function)
+	$(call ci_step,release 1.1 lock design and bench,$(MAKE) --no-print-directory eco-signoff-function)
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	$(call ci_step,layout to placement,$(MAKE) --no-print-directory pnr-place)
 	$(call ci_step,equivalence of the placed netlist,$(MAKE) --no-print-directory equiv-place)

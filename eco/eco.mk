@@ -79,6 +79,20 @@ $(ECO_DIR)/cone.txt: $(ECO_SYNTH_STAMP) $(SYNTH_STAMP) scripts/netlist_diff.py
 	mv $@.part $@
 	grep -E '^(SUMMARY|CONE) ' $@
 
+# Proof of the release netlist against the patched RTL, which must fail
+# and name the changed registers. The equivalence script reads rtl/ from
+# its working folder, so it runs in the patched copy.
+ECO_PROOF_DIR := $(ECO_DIR)/cone_proof
+
+.PHONY: eco-cone-proof
+eco-cone-proof: $(ECO_SRC_STAMP) $(SYNTH_STAMP)
+	rm -rf $(ECO_PROOF_DIR)
+	cd $(ECO_SRC) && { $(subst tools/,$(CURDIR)/tools/,$(EQUIV)) netlist=$(abspath $(SYNTH_DIR)/coreg.v) \
+	    stages=$(abspath $(SYNTH_DIR)/stages) lib=$(abspath $(BUILD)/lib) out=$(abspath $(ECO_PROOF_DIR)) \
+	    >$(abspath $(ECO_DIR))/cone_proof.log 2>&1; echo "exit $$?" >>$(abspath $(ECO_DIR))/cone_proof.log; }
+	grep -E 'Found difference|points that differ|not decided' $(ECO_DIR)/cone_proof.log | cut -c1-300
+	grep -q '^exit 1$$' $(ECO_DIR)/cone_proof.log
+
 # The bench on the patched copy, as sign-off runs it
 ECO_BENCH_DIR := $(ECO_DIR)/bench
 
