@@ -27,7 +27,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
      end
    endtask
  
-@@ -598,16 +598,156 @@
+@@ -598,16 +598,312 @@
    endtask
  
    task automatic read_expect(input logic [15:0] addr, input logic [31:0] expect_data,
@@ -184,11 +184,191 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
 +    s_axil_bready = 1'b0;
 +  endtask
 +
++  // Write left with its response waiting: returns once BVALID is up, with
++  // BREADY still low
++  task automatic write_unready(input logic [15:0] addr, input logic [31:0] data, input string label,
++                               output logic [1:0] resp);
++    bit address_done;
++    bit data_done;
++    int cycles;
++    off_edge();
++    s_axil_awaddr = addr;
++    s_axil_awvalid = 1'b1;
++    s_axil_wdata = data;
++    s_axil_wstrb = 4'hF;
++    s_axil_wvalid = 1'b1;
++    s_axil_bready = 1'b0;
++    address_done = 1'b0;
++    data_done = 1'b0;
++    cycles = 0;
++    resp = 2'bxx;
++    forever begin
++      @(posedge cfg_clk);
++      if (s_axil_bvalid === 1'b1) begin
++        if (!(address_done && data_done)) begin
++          fail($sformatf("%s: response before its address and data", label));
++        end
++        resp = s_axil_bresp;
++        break;
++      end
++      address_done = address_done || (s_axil_awvalid && s_axil_awready === 1'b1);
++      data_done = data_done || (s_axil_wvalid && s_axil_wready === 1'b1);
++      cycles++;
++      if (cycles > AXIL_TIMEOUT) begin
++        fail($sformatf("%s: write to %h not answered", label, addr));
++        break;
++      end
++      off_edge();
++      s_axil_awvalid = !address_done;
++      s_axil_wvalid = !data_done;
++    end
++    off_edge();
++    s_axil_awvalid = 1'b0;
++    s_axil_wvalid = 1'b0;
++  endtask
++
++  task automatic expect_response_held(input logic [1:0] resp, input int cycles, input string label);
++    for (int k = 1; k <= cycles; k++) begin
++      @(posedge cfg_clk);
++      if (s_axil_bvalid !== 1'b1 || s_axil_bresp !== resp) begin
++        fail($sformatf("%s: BVALID %b BRESP %0d after %0d cycles, expected 1 and %0d",
++                       label, s_axil_bvalid, s_axil_bresp, k, resp));
++      end
++    end
++  endtask
++
++  task automatic take_response(input logic [1:0] resp, input string label);
++    off_edge();
++    s_axil_bready = 1'b1;
++    @(posedge cfg_clk);
++    if (s_axil_bvalid !== 1'b1 || s_axil_bresp !== resp) begin
++      fail($sformatf("%s: BVALID %b BRESP %0d when taken, expected 1 and %0d",
++                     label, s_axil_bvalid, s_axil_bresp, resp));
++    end
++    off_edge();
++    s_axil_bready = 1'b0;
++    @(posedge cfg_clk);
++    if (s_axil_bvalid !== 1'b0) begin
++      fail($sformatf("%s: BVALID still high after the response was taken", label));
++    end
++  endtask
++
++  // Read whose response is held with RREADY low for hold cycles. A second
++  // read waits on AR meanwhile and must not be accepted before the release.
++  task automatic read_held(input logic [15:0] addr, input int hold, input logic [15:0] next_addr,
++                           output logic [31:0] data, output logic [1:0] resp,
++                           output logic [31:0] next_data, output logic [1:0] next_resp);
++    bit    address_done;
++    int    cycles;
++    string label;
++    label = $sformatf("read of %h with RREADY low", addr);
++    off_edge();
++    s_axil_araddr = addr;
++    s_axil_arvalid = 1'b1;
++    s_axil_rready = 1'b0;
++    address_done = 1'b0;
++    cycles = 0;
++    data = 'x;
++    resp = 2'bxx;
++    next_data = 'x;
++    next_resp = 2'bxx;
++
++    // First read
++    forever begin
++      @(posedge cfg_clk);
++      if (s_axil_rvalid === 1'b1) begin
++        if (!address_done) begin
++          fail($sformatf("%s: data before its address", label));
++        end
++        data = s_axil_rdata;
++        resp = s_axil_rresp;
++        break;
++      end
++      address_done = address_done || (s_axil_arvalid && s_axil_arready === 1'b1);
++      cycles++;
++      if (cycles > AXIL_TIMEOUT) begin
++        fail($sformatf("%s: not answered", label));
++        break;
++      end
++      off_edge();
++      s_axil_arvalid = !address_done;
++    end
++
++    // Response held, second read presented
++    off_edge();
++    s_axil_araddr = next_addr;
++    s_axil_arvalid = 1'b1;
++    address_done = 1'b0;
++    for (int k = 1; k <= hold; k++) begin
++      @(posedge cfg_clk);
++      if (s_axil_rvalid !== 1'b1 || s_axil_rresp !== resp || s_axil_rdata !== data) begin
++        fail($sformatf("%s: RVALID %b RRESP %0d RDATA %h after %0d cycles held, expected 1, %0d and %h",
++                       label, s_axil_rvalid, s_axil_rresp, s_axil_rdata, k, resp, data));
++      end
++      if (s_axil_arvalid && s_axil_arready === 1'b1) begin
++        fail($sformatf("%s: read of %h accepted %0d cycles into the hold", label, next_addr, k));
++        address_done = 1'b1;
++      end
++      off_edge();
++      s_axil_arvalid = !address_done;
++    end
++
++    // Release, then the second read
++    s_axil_rready = 1'b1;
++    cycles = 0;
++    forever begin
++      @(posedge cfg_clk);
++      if (s_axil_rvalid === 1'b1 && cycles > 0) begin
++        if (!address_done) begin
++          fail($sformatf("%s: data of %h before its address", label, next_addr));
++        end
++        next_data = s_axil_rdata;
++        next_resp = s_axil_rresp;
++        break;
++      end
++      address_done = address_done || (s_axil_arvalid && s_axil_arready === 1'b1);
++      cycles++;
++      if (cycles > AXIL_TIMEOUT) begin
++        fail($sformatf("%s: read of %h not answered after the release", label, next_addr));
++        break;
++      end
++      off_edge();
++      s_axil_arvalid = !address_done;
++    end
++    off_edge();
++    s_axil_arvalid = 1'b0;
++    s_axil_rready = 1'b0;
++  endtask
++
    task automatic read_reg(input logic [15:0] addr, output logic [31:0] data);
      logic [1:0] resp;
      axil_read(addr, data, resp);
-@@ -1242,6 +1382,10 @@
+@@ -1097,6 +1393,7 @@
+ 
+         // Table accesses while the engine runs
+         write_expect(table_address(7), ~case_tables[7], 4'hF, SLVERR);
++        write_expect(table_address(8), ~case_tables[8], 4'b0000, SLVERR, "table write without strobes mid-burst");
+         read_expect(table_address(512 + 3), 32'h0, SLVERR);
+         write_expect(table_address(1024 + 300), ~case_tables[1024 + 300], 4'hF, SLVERR);
+         read_reg(STATUS_ADDR, status);
+@@ -1198,6 +1495,10 @@
+     int          writes_before;
+     int          line_end;
+     logic [31:0] status;
++    logic [31:0] data;
++    logic [1:0]  resp;
++    logic [1:0]  read_resp;
++    string       label;
+     load_case("tiles3");
+     load_tables();
+     idle_access_at_core_reset(40);
+@@ -1240,8 +1541,15 @@
+         read_expect(STATUS_ADDR, CORE_RESET, OKAY);
+         read_expect(table_address(6), 32'h0, SLVERR);
          write_expect(COMMIT_ADDR, 32'h1, 4'hF, SLVERR);
++        write_expect(COMMIT_ADDR, 32'h1, 4'b0000, SLVERR, "COMMIT write without strobes in core reset");
++        write_expect(COMMIT_ADDR, 32'h0, 4'hF, SLVERR, "COMMIT write of 0 in core reset");
++        write_expect(table_address(6), ~case_tables[6], 4'b0000, SLVERR, "table write without strobes in core reset");
          read_expect(COMMIT_ADDR, 32'h0, OKAY);
          read_expect(STATUS_ADDR, CORE_RESET, OKAY);
 +        read_only_write(ID_ADDR, ~ID_VALUE, 4'hF, CORE_RESET, "in core reset");
@@ -198,7 +378,109 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
  
          // Release, with a table write in the first cycle after it
          @(posedge cfg_clk);
-@@ -1352,6 +1496,13 @@
+@@ -1276,9 +1584,67 @@
+     // Writes refused at the two resets never landed
+     read_expect(table_address(5), case_tables[5], OKAY);
+     read_expect(table_address(40), case_tables[40], OKAY);
++
++    // Write response held across an idle core reset
++    label = "table write response held across a core reset";
++    write_unready(table_address(77), ~case_tables[77], label, resp);
++    if (resp !== OKAY) begin
++      fail($sformatf("%s: answered %0d, expected OKAY", label, resp));
++    end
++    fork
++      expect_response_held(resp, 24, label);
++      begin
++        off_edge();
++        core_rst_n = 1'b0;
++        repeat (3) @(posedge cfg_clk);
++        read_expect(STATUS_ADDR, CORE_RESET, OKAY, label);
++        @(posedge cfg_clk);
++        off_edge();
++        core_rst_n = 1'b1;
++        repeat (4) @(posedge cfg_clk);
++        read_expect(STATUS_ADDR, IDLE, OKAY, label);
++      end
++    join
++    take_response(resp, label);
++    read_expect(table_address(77), ~case_tables[77], OKAY, label);
++    write_reg(table_address(77), case_tables[77]);
++
++    // COMMIT write and STATUS read in the same cycle
++    @(posedge cfg_clk);
++    fork
++      axil_write(COMMIT_ADDR, 32'h1, 4'hF, resp);
++      axil_read(STATUS_ADDR, data, read_resp);
++    join
++    if (resp !== OKAY || read_resp !== OKAY || data !== (IDLE | PENDING)) begin
++      fail($sformatf("COMMIT write beside a STATUS read answered %0d, and the read %h response %0d, expected OKAY and %h OKAY",
++                     resp, data, read_resp, IDLE | PENDING));
++    end
++
++    // Idle core reset with the set still pending. CORE_RESET changes at the
++    // second core_clk edge after each edge of core_rst_n, so each read is
++    // issued just after that edge, the earliest point with a fixed value.
++    label = "idle core reset with PENDING set";
++    read_expect(COMMIT_ADDR, 32'h1, OKAY, {label, ", before the reset"});
++    off_edge();
++    core_rst_n = 1'b0;
++    repeat (2) @(posedge core_clk);
++    read_expect(STATUS_ADDR, CORE_RESET, OKAY, {label, ", second core_clk edge after the fall"});
++    read_expect(COMMIT_ADDR, 32'h0, OKAY, {label, ", during the reset"});
++    @(posedge cfg_clk);
++    off_edge();
++    core_rst_n = 1'b1;
++    repeat (2) @(posedge core_clk);
++    read_expect(STATUS_ADDR, IDLE, OKAY, {label, ", second core_clk edge after the rise"});
++    read_expect(COMMIT_ADDR, 32'h0, OKAY, {label, ", after the reset"});
++    repeat (20) @(posedge cfg_clk);
++    read_expect(STATUS_ADDR, IDLE, OKAY, {label, ", 20 cycles after the reset"});
++    commit();
++    read_expect(STATUS_ADDR, IDLE | PENDING, OKAY, {label, ", after a new COMMIT"});
+   endtask
+ 
+   task automatic test_cfg_reset();
++    logic [1:0] resp;
++    string      label;
+     load_case("tiles3");
+     load_tables();
+     read_expect(table_address(1), case_tables[1], OKAY);
+@@ -1299,12 +1665,23 @@
+         read_expect(STICKY_ADDR, DISCARD | case_info[3], OKAY);
+         read_expect(table_address(9), 32'h0, SLVERR);
+ 
++        // Write response still waiting when the reset comes
++        label = "table write response held into a cfg reset";
++        write_unready(table_address(9), ~case_tables[9], label, resp);
++        if (resp !== SLVERR) begin
++          fail($sformatf("%s: answered %0d, expected SLVERR", label, resp));
++        end
++        expect_response_held(resp, 2, label);
++
+         // Register domain reset mid-tile
+         @(posedge cfg_clk);
+         #(period_ns / 4.0);
+         cfg_rst_n = 1'b0;
+         $display("[%0t] cfg reset at input sample %0d", $time, src_index);
+         repeat (6) @(posedge cfg_clk);
++        if (s_axil_bvalid !== 1'b0) begin
++          fail($sformatf("%s: BVALID still high at the end of the reset", label));
++        end
+         #(period_ns / 4.0);
+         cfg_rst_n = 1'b1;
+ 
+@@ -1318,6 +1695,9 @@
+         for (int k = 0; k < SEED_WORDS; k++) begin
+           read_expect(16'(SEED_ADDR + 4 * k), 32'h0, OKAY);
+         end
++        if (s_axil_bvalid !== 1'b0) begin
++          fail($sformatf("%s: BVALID high again after the reset, with BREADY still low", label));
++        end
+ 
+         // The next tile waits for a new commit
+         if (src_index > tile_first[2]) begin
+@@ -1352,6 +1732,13 @@
          commit();
          commit_cycle[1] = axil_last_accept_cycle;
  
@@ -212,7 +494,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
          // Tile 2 start presented before the commit
          wait_not_pending();
          write_set(2);
-@@ -1453,14 +1604,18 @@
+@@ -1453,14 +1840,18 @@
      logic [1:0]  resp;
      logic [31:0] read_data;
      logic [1:0]  read_resp;
@@ -236,7 +518,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
      read_expect(STICKY_ADDR, 32'h0, OKAY);
      read_expect(COMMIT_ADDR, 32'h0, OKAY);
      read_expect(LINES_ADDR, 32'd16, OKAY);
-@@ -1469,11 +1624,61 @@
+@@ -1469,11 +1860,93 @@
        read_expect(16'(SEED_ADDR + 4 * k), 32'h0, OKAY);
      end
  
@@ -300,10 +582,57 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
 +                     resp, next_resp));
 +    end
 +    read_expect(CTRL_ADDR, 32'h3, OKAY, "TILE_CTRL written after a held STATUS write response");
++
++    // Held read response, with a write served and a second read kept out
++    // until RREADY rises. The write changes the register being read, so
++    // RDATA must not follow it.
++    fork
++      read_held(LINES_ADDR, 20, LINES_ADDR, read_data, read_resp, data, resp);
++      begin
++        wait (s_axil_rvalid === 1'b1);
++        write_expect(LINES_ADDR, 32'h2A, 4'hF, OKAY, "TILE_LINES write while a TILE_LINES read response is held");
++        if (s_axil_rvalid !== 1'b1 || s_axil_rready !== 1'b0) begin
++          fail("TILE_LINES write while a TILE_LINES read response is held was not answered before the release");
++        end
++      end
++    join
++    if (read_resp !== OKAY || read_data !== 32'h99 || resp !== OKAY || data !== 32'h2A) begin
++      fail($sformatf("held TILE_LINES read returned %h response %0d and the read after it %h response %0d, expected 99 then 2A, both OKAY",
++                     read_data, read_resp, data, resp));
++    end
++    fork
++      read_held(16'h0018, 12, CTRL_ADDR, read_data, read_resp, data, resp);
++      begin
++        wait (s_axil_rvalid === 1'b1);
++        write_expect(CTRL_ADDR, 32'h5, 4'hF, OKAY, "TILE_CTRL write while an unmapped read response is held");
++        if (s_axil_rvalid !== 1'b1 || s_axil_rready !== 1'b0) begin
++          fail("TILE_CTRL write while an unmapped read response is held was not answered before the release");
++        end
++      end
++    join
++    if (read_resp !== SLVERR || read_data !== 32'h0 || resp !== OKAY || data !== 32'h5) begin
++      fail($sformatf("held unmapped read returned %h response %0d and the TILE_CTRL read after it %h response %0d, expected 0 SLVERR then 5 OKAY",
++                     read_data, read_resp, data, resp));
++    end
  
      // Reserved bits read 0
      write_reg(LINES_ADDR, 32'hFFFF_FFFF);
-@@ -1558,8 +1763,8 @@
+@@ -1519,6 +1992,14 @@
+     write_reg(LINES_ADDR, 32'd17);
+     read_expect(LINES_ADDR, 32'd17, OKAY);
+ 
++    // The floor applies after the bytes merge, so 256 written a byte at a
++    // time from 16 ends as 0x110
++    write_reg(LINES_ADDR, 32'd16);
++    write_expect(LINES_ADDR, 32'h0000_0000, 4'b0001, OKAY, "TILE_LINES a byte at a time, byte 0");
++    read_expect(LINES_ADDR, 32'd16, OKAY, "TILE_LINES a byte at a time, byte 0");
++    write_expect(LINES_ADDR, 32'h0000_0100, 4'b0010, OKAY, "TILE_LINES a byte at a time, byte 1");
++    read_expect(LINES_ADDR, 32'h110, OKAY, "TILE_LINES a byte at a time, byte 1");
++
+     // Byte strobes
+     write_reg(SEED_ADDR, 32'hFFFF_FFFF);
+     write_expect(SEED_ADDR, 32'h1234_5678, 4'b0101, OKAY);
+@@ -1558,8 +2039,8 @@
      write_reg(table_address(0), 32'h0000_0001);
      write_reg(table_address(512), 32'h0000_0002);
      write_reg(table_address(1024), 32'h0000_0003);
@@ -314,7 +643,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
      foreach (unmapped[i]) begin
        read_expect(unmapped[i], 32'h0, SLVERR);
        write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
-@@ -1599,6 +1804,42 @@
+@@ -1599,6 +2080,42 @@
      if (read_resp !== OKAY || read_data !== 32'h0BAD_F00D) begin
        fail($sformatf("table read beside a write returned %h response %0d, expected the written 0BADF00D", read_data, read_resp));
      end
@@ -357,7 +686,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
  
      // Tile set locked while PENDING
      load_case("fullscale");
-@@ -1606,6 +1847,11 @@
+@@ -1606,6 +2123,11 @@
      commit();
      read_expect(COMMIT_ADDR, 32'h1, OKAY);
      read_expect(STATUS_ADDR, IDLE | PENDING, OKAY);
@@ -369,7 +698,20 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
      write_expect(LINES_ADDR, 32'd20, 4'hF, SLVERR);
      read_expect(LINES_ADDR, case_sets[0] & 32'h7FF, OKAY);
      write_expect(CTRL_ADDR, 32'h3, 4'hF, SLVERR);
-@@ -1648,6 +1894,14 @@
+@@ -1615,6 +2137,12 @@
+       write_expect(16'(SEED_ADDR + 4 * k), ~set_value, 4'hF, SLVERR);
+       read_expect(16'(SEED_ADDR + 4 * k), set_value, OKAY);
+     end
++    write_expect(LINES_ADDR, 32'd20, 4'b0000, SLVERR, "TILE_LINES write without strobes while PENDING");
++    write_expect(CTRL_ADDR, 32'h0, 4'b0000, SLVERR, "TILE_CTRL write of 0 without strobes while PENDING");
++    write_expect(16'(SEED_ADDR + 4), 32'h0, 4'b0000, SLVERR, "SEED_K0_HI write of 0 without strobes while PENDING");
++    read_expect(LINES_ADDR, case_sets[0] & 32'h7FF, OKAY, "TILE_LINES after writes without strobes while PENDING");
++    read_expect(CTRL_ADDR, case_sets[1] & 32'h10F, OKAY, "TILE_CTRL after writes without strobes while PENDING");
++    read_expect(16'(SEED_ADDR + 4), case_sets[3] & 32'hFF, OKAY, "SEED_K0_HI after writes without strobes while PENDING");
+ 
+     // COMMIT while pending has no effect
+     commit();
+@@ -1648,6 +2176,14 @@
      read_expect(COMMIT_ADDR, 32'h0, OKAY);
      read_expect(table_address(1024 + 256 + 44), case_tables[1024 + 256 + 44] ^ 32'hF000_F000, OKAY);
  
