@@ -141,7 +141,7 @@ test: lib
 	bash tests/cell_list.sh $(BUILD)/lib
 
 # Sign-off, after the layout stages of flow/flow.mk where it is present
-SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final handoff)
+SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final handoff eco-final eco-handoff)
 SIGNOFF_JOBS ?= 6
 
 signoff-design:
@@ -153,12 +153,15 @@ signoff-function:
 signoff-early: pnr-place
 	signoff run signoff/coreg.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
-# The whole sign-off, then the project's own checks, which run whatever the
-# command's verdict was; the target fails if either fails
-signoff: lib synth $(SIGNOFF_FLOW_TARGETS)
+# The whole sign-off of release 1.0 and of the release 1.1 ECO, each
+# followed by the project's own checks on its layout. Every step runs
+# whatever the verdicts before it were, and the target fails if any fails.
+signoff: lib synth eco-synth eco-cone $(SIGNOFF_FLOW_TARGETS)
 	status=0; \
 	signoff run signoff/coreg.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run signoff/coreg_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 # Continuous integration

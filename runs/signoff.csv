@@ -13,3 +13,17 @@ coreg,setup_slack_ns,0.768199
 coreg,synth_cells,36518
 coreg,timed_endpoints,32324
 coreg,wire_length_um,2.73876e+06
+coreg_eco,bench_line_cycles,272
+coreg_eco,cell_area_um2,562580
+coreg_eco,core_area_um2,5.13902e+06
+coreg_eco,die_area_um2,5.23772e+06
+coreg_eco,excepted_endpoints,1548
+coreg_eco,exceptions,10
+coreg_eco,hold_slack_ns,0.078104
+coreg_eco,max_delays_ns,36
+coreg_eco,period_ns,12
+coreg_eco,power_mw,102.922
+coreg_eco,setup_slack_ns,0.768199
+coreg_eco,synth_cells,36161
+coreg_eco,timed_endpoints,32324
+coreg_eco,wire_length_um,2.74199e+06
