@@ -169,3 +169,50 @@ T4   "With L = 3 every sample is clamped" is false for d =    low      Stated fo
 T5   The 200 um column gaps were said to make room for the    low      The reason is restated: blocked channels for the port 1 data floorplan check                fixed
      rotator and kernel, which now have the open band                  and the table writes
 ==== ======================================================== ======== ============================================================ ============================== ==========
+
+Review of the release 1.1 change
+================================
+
+Release 1.1 answers SLVERR to a write to ID or STATUS and gives ID the
+version 0x02. Before the ECO script was written, the changed interface rows
+were reviewed with only the requirements and the interface document in
+hand. The change itself held: the ID value, every alias of both registers,
+every strobe pattern, and writes during a core reset and while PENDING. The
+seven faults below were at its edges, in rows that releases 1.0 and 1.1
+share. Each was fixed in the interface document and gained a case in the
+release 1.1 testbench (``eco/tb.patch``), which passes on both RTLs.
+
+==== ======================================================== ======== ============================================================ ============================== ==========
+Item Failing case                                             Severity Fix                                                          Covered by                     Status
+==== ======================================================== ======== ============================================================ ============================== ==========
+E1   A write waits behind a held B response while a read of   medium   A write is presented from the first cycle in which AW and W  test=axil (reads during a      fixed
+     the same register arrives: the same-cycle row says the            are both valid. "Same address" means the same register. The  held ID write response return
+     write goes first, the B row lets the read go first, and           write-first rule holds with no write response waiting. A     the value before the waiting
+     aliases made "one address" unclear                                read served during a held response returns values before     write; write and read of ID
+                                                                       the waiting write                                            and STATUS in one cycle)
+E2   cfg reset while a write response is held with            medium   The response stays until it is taken or a cfg reset drops    test=cfg_reset (BVALID         fixed
+     BREADY low: the row said BVALID stays until taken,                it. A core reset does not affect it                          drops), test=core_reset
+     which the reset rule contradicts                                                                                               (kept through a core reset)
+E3   PENDING 1, then a core reset: STATUS 0x8 hides PENDING,  medium   CORE_RESET reads 1 from the second core_clk edge after       test=core_reset (STATUS and    fixed
+     the delay to CORE_RESET was not given, and a COMMIT in            core_rst_n falls to the second after it rises. PENDING is    COMMIT read after each edge,
+     that gap had no stated outcome                                    cleared with it and stays 0 until the next COMMIT, and a     PENDING 0 until a new COMMIT)
+                                                                       COMMIT written before CORE_RESET reads 1 is lost
+E4   COMMIT write and STATUS read in one cycle: only          low      The write-first rule holds for any two addresses, so the     test=core_reset (COMMIT write  fixed
+     same-address pairs were ordered, so PENDING in the read           read sees PENDING 1                                          beside a STATUS read)
+     was undecided
+E5   The alias rule covered awaddr alone, and a held R        low      araddr bits 1:0 are ignored too. With RREADY low, RVALID,    test=axil (ID at 0x0001 to     fixed
+     response had no row (is a write accepted meanwhile?)              RRESP and RDATA stay, no further read is accepted, and a     0x0003, held read responses
+                                                                       write is accepted and answered                               with a write answered)
+E6   Tile-set write with WSTRB 0 while PENDING, COMMIT with   low      One rule: SLVERR depends on the address and the engine's     test=axil, test=core_reset,    fixed
+     WSTRB 0 in core reset, table write with WSTRB 0 while             state, never on WSTRB or WDATA                               test=tables (WSTRB 0 cases)
+     busy: SLVERR or OKAY was not stated
+E7   TILE_LINES written a byte at a time from 16: byte 0 =    low      The floor of 16 applies after the strobes merge. The         test=axil (16, then 0x110)     fixed
+     0x00 stores 16, then byte 1 = 0x01 gives 0x110 (272),             document gives the example and says N is written in one
+     not 256                                                           write with WSTRB[1:0] = 11
+==== ======================================================== ======== ============================================================ ============================== ==========
+
+The testbench authors also listed outcomes that the document still leaves
+open, and no case depends on them: the cycle in which a cfg reset drops a
+held response, the cycle in which a read samples STATUS, the order of B
+and R when both are answered, and a bound on the write response latency.
+A held read response dropped by a cfg reset is stated but not tested.
