@@ -210,3 +210,6 @@ eco-own-checks: $(ECO_SRC_STAMP)
 # Sign-off of the ECO, by its own configuration
 eco-signoff-function: eco-src
 	signoff run signoff/coreg_eco.toml --only lock,design,bench --out $(ECO_DIR)/signoff_ci -j $(SIGNOFF_JOBS)
+
+# make handoff builds both releases' views
+handoff: $(ECO_HANDOFF_STAMP)
