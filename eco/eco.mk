@@ -100,6 +100,26 @@ eco-bench: $(ECO_SRC_STAMP)
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH_DIR) RTL="$(ECO_RTL)" \
 	    BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_DESIGN=$(ECO_SRC)/design.json
 
+# The release 1.1 bench on the release 1.0 RTL. Its new cases must fail
+# there, in the runs that hold them, while the other runs pass.
+ECO_BENCH_ON_RELEASE := $(ECO_DIR)/bench_on_1.0
+ECO_BENCH_MUST_FAIL := axil core_reset cfg_reset commit
+
+.PHONY: eco-bench-on-release
+eco-bench-on-release: $(ECO_SRC_STAMP)
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH_ON_RELEASE) BENCH_FILES="$(ECO_BENCH_FILES)" \
+	    BENCH_DESIGN=$(ECO_SRC)/design.json >$(ECO_DIR)/bench_on_1.0.log 2>&1 || true
+	grep -E '^(pass|FAIL) ' $(ECO_DIR)/bench_on_1.0.log
+	status=0; \
+	while read -r verdict name rest; do \
+	    name=$${name%:}; run=$${name#test=}; run=$${run%%,*}; \
+	    case " $(ECO_BENCH_MUST_FAIL) " in \
+	        *" $$run "*) [ "$$verdict" = FAIL ] || { echo "$$name passes on release 1.0"; status=1; } ;; \
+	        *) [ "$$verdict" = pass ] || { echo "$$name fails on release 1.0"; status=1; } ;; \
+	    esac; \
+	done < <(grep -E '^(pass|FAIL) ' $(ECO_DIR)/bench_on_1.0.log); \
+	test $$(grep -c -E '^(pass|FAIL) ' $(ECO_DIR)/bench_on_1.0.log) -eq 12 && exit $$status
+
 # ECO on the release's final database
 #
 # The stage reads build/pnr/final/coreg.odb as make rebuilds it for release
