@@ -73,6 +73,36 @@ SPEF, not to the timing views.
 does not read. Other tools take ``coreg.def`` with the kit's LEF and the
 SRAM LEF.
 
+Release 1.1
+===========
+
+Release 1.1 changes only the register file: a write to ID or STATUS
+answers SLVERR, and ID reads 0x43520206 ("coreg: interface", Registers).
+It was made as an ECO on the routed release 1.0 layout. The ECO added 19
+cells in free sites and rerouted 42 nets. No cell moved, and the pins,
+outline, clock tree and scan chains are those of release 1.0 (run r09).
+``make handoff`` writes the release 1.1 views into ``build/handoff_1.1``
+beside ``build/handoff``, with the same files and a manifest of their own.
+
+Compared with release 1.0's folder (run r10), the chip sees these changes:
+
+=================================== =========================================
+Views                               Change
+=================================== =========================================
+coreg.lef, both SDC files, scan     none (equal files)
+DEF and chain list, cell lists
+timing views, three corners         cfg_clk's minimum-period arc (0.12 ns at
+                                    ss), and the setup and hold arcs of
+                                    s_axil_awaddr and s_axil_araddr (10 ps at
+                                    most at ss); every other arc within 10 ps
+GDS, DEF, database, netlists, SPEF  the 19 new cells and 42 rerouted nets
+power, workload                     102.9 mW, as for release 1.0
+=================================== =========================================
+
+Firmware that reads ID can tell the releases apart by the version field
+(0x01 or 0x02). Release 1.1 is a base-layer change, so it needs a full
+mask set.
+
 Clocks
 ======
 

@@ -28,6 +28,8 @@ r07-six-taps (flow)          GDS              +0.547   0        +0.118  202 (all
 r07-six-taps (sign-off)      SIGNOFF PASS     +0.768   0        +0.079  --                   deck 0          562,413
 r08-release-1.0              SIGNOFF PASS,    +0.768   0        +0.079  --                   deck 0          562,413
                              --release
+r09-eco-1.1                  SIGNOFF PASS     +0.768   0        +0.078  --                   router 0;       562,580
+                             (ECO config)                                                    deck 0
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
