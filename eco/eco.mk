@@ -100,6 +100,17 @@ eco-bench: $(ECO_SRC_STAMP)
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH_DIR) RTL="$(ECO_RTL)" \
 	    BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_DESIGN=$(ECO_SRC)/design.json
 
+# Proof of the ECO's routed netlist against the patched RTL, in full, with
+# the scan inputs held off and scan_out left out on both sides
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_FINAL_STAMP)
+	rm -rf $(ECO_EQUIV_DIR)
+	cd $(ECO_SRC) && $(subst tools/,$(CURDIR)/tools/,$(EQUIV)) netlist=$(abspath $(ECO_FINAL_DIR)/coreg.v) \
+	    stages=$(abspath $(ECO_SYNTH_DIR)/stages) lib=$(abspath $(BUILD)/lib) out=$(abspath $(ECO_EQUIV_DIR)) \
+	    hold=scan_en,scan_mode drop=scan_out
+
 # The release 1.1 bench on the release 1.0 RTL. Its new cases must fail
 # there, in the runs that hold them, while the other runs pass.
 ECO_BENCH_ON_RELEASE := $(ECO_DIR)/bench_on_1.0
