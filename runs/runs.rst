@@ -30,6 +30,9 @@ r08-release-1.0              SIGNOFF PASS,    +0.768   0        +0.079  --      
                              --release
 r09-eco-1.1                  SIGNOFF PASS     +0.768   0        +0.078  --                   router 0;       562,580
                              (ECO config)                                                    deck 0
+r10-release-1.1              SIGNOFF PASS,    +0.768   0        +0.078  --                   deck 0          562,580
+                             --release (ECO
+                             config)
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
