@@ -29,6 +29,12 @@ A later change to the RTL names the sign-off report line, review finding or
 failing test that asks for it. The outline below is derived from the cell
 area of the frozen RTL ("Outline at RTL freeze").
 
+Release 1.1 changes the register file only: a write to ID or STATUS
+answers SLVERR, and ID's version field reads 0x02. ``rtl/`` stays as
+frozen for release 1.0. The change is a patch in ``eco/`` that the build
+applies to a copy, and an ECO on the routed release 1.0 layout (run r09).
+The reference model has no register file, so it is unchanged.
+
 Normal operation
 ================
 
