@@ -686,3 +686,159 @@ macro's north and south edges and the channel rows there take their supply
 from the met1 rails and the straps beside the macro. Signals and clocks route on
 met1 to met4. For the static IR-drop check the grid is fed at the ends of the
 met5 straps on the west and east edges, with 8 mW per macro.
+
+Electromigration
+----------------
+
+The block runs for the life of the mission at junction temperatures up to
+100 C, the slow corner's temperature. Sign-off does not judge current
+density, so the project checks it with a script of its own (below), on every
+layout that ``make signoff`` builds.
+
+Limits at 100 C
+~~~~~~~~~~~~~~~
+
+The kit's technology LEF (sky130_fd_sc_hd, nominal) gives limits at a
+junction temperature of 90 C only, and states no lifetime for them: an
+average (DC) current per um of width for met1 to met5 and per cut for mcon
+and via to via4, and an RMS (AC) current per um of width for met1 to met5.
+li1 has no figure.
+
+The lifetime law is Black's ("Electromigration - A Brief Survey and Some
+Recent Results", section Electromigration, equations 9 and 10 and Figure 5):
+the median time to failure is A J^-n exp(Ea / kT), with J the current
+density, n between 2 and 3 and plotted with 2. Equal life at 90 C (T1 =
+363.15 K) and 100 C (T2 = 373.15 K) gives
+
+    J(100 C) = J(90 C) * exp(-(Ea / (n k)) * (1/T1 - 1/T2)),
+    with k = 8.617e-5 eV/K and 1/T1 - 1/T2 = 7.380e-5 1/K.
+
+For a given wire or cut the cross-section is fixed, so the same factor
+applies to a current per um of width or per cut as to a density in A/cm2.
+The kit's figures are per um of width: with the thicknesses of the kit's
+layer stack (met1 and met2 0.36 um, met3 and met4 0.845 um, met5 1.26 um),
+met1's 2.8 mA/um is 2.8 / 0.36 = 7.8 mA/um2, or 7.8e5 A/cm2 (1 mA/um2 =
+1e5 A/cm2), inside the 1e5 to 1e6 A/cm2 over which the survey's data were
+taken.
+
+A larger Ea gives a smaller limit at 100 C. The survey gives, for aluminium
+films, 0.48 eV for small-grained films, 0.84 eV for large-grained films,
+about 0.6 eV for Al-2% Cu, and 1.2 eV for large-grained films glassed by
+chemical vapour deposition (section Electromigration, the text on Figure 5;
+1.48 eV is self-diffusion through the bulk lattice, not a film). The chapter
+"Elettromigrazione" (section 2.3, equation 2.3.1) gives 0.5 to 0.7 eV for
+deposited aluminium. The check takes the largest film value, Ea = 1.2 eV,
+with n = 2, so that no activation energy in the references' range leaves a
+wire over its limit:
+
+    factor = exp(-(1.2 / (2 * 8.617e-5)) * 7.380e-5) = exp(-0.514) = 0.598
+
+(0.698 at 0.84 eV, 0.814 at 0.48 eV). Worked example: a via4 cut may carry
+2.49 mA at 90 C, so 2.49 * 0.598 = 1.490 mA at 100 C.
+
+The survey notes that its data fit n = 1 or 3 with about the same activation
+energy. The factor for n = 1 would be the square of the one above (0.358);
+the check keeps n = 2, as the survey plots it, and this choice is a stated
+assumption, not a bound.
+
+=========  =================  ===============  ================  ===============
+Layer      DC at 90 C         AC RMS at 90 C   DC at 100 C       AC RMS at 100 C
+=========  =================  ===============  ================  ===============
+met1       2.8 mA/um          6.1 mA/um        1.675 mA/um       3.649 mA/um
+met2       2.8 mA/um          6.1 mA/um        1.675 mA/um       3.649 mA/um
+met3       6.8 mA/um          14.9 mA/um       4.068 mA/um       8.913 mA/um
+met4       6.8 mA/um          14.9 mA/um       4.068 mA/um       8.913 mA/um
+met5       10.17 mA/um        22.34 mA/um      6.084 mA/um       13.364 mA/um
+mcon       0.36 mA per cut    none             0.215 mA per cut  none
+via        0.29 mA per cut    none             0.173 mA per cut  none
+via2       0.48 mA per cut    none             0.287 mA per cut  none
+via3       0.48 mA per cut    none             0.287 mA per cut  none
+via4       2.49 mA per cut    none             1.490 mA per cut  none
+=========  =================  ===============  ================  ===============
+
+The script reads the 90 C figures from the technology LEF each run and
+applies the factor; the table is for reading.
+
+Supply currents
+~~~~~~~~~~~~~~~
+
+Sign-off's ir check solves each supply net statically at the workload's
+power, at the typical corner's 1.8 V, with each macro at its Liberty power
+plus 8 mW, and writes the current of every grid segment and via. The check
+takes those currents, scaled to the worst supply of the corners:
+
+- Dynamic power goes as V^2 at a fixed clock, so a current P / V goes as V:
+  1.95 / 1.8 = 1.083.
+- Leakage at 100 C and 1.95 V is bounded by the kit's ff_100C_1v95 view:
+  0.69 mW for this netlist, 2.3% of the cells' 30 mW at the typical corner
+  and 0.7% of the workload's 102.9 mW. An allowance of 5% covers it.
+
+So every supply current is multiplied by k = 1.083 * 1.05 = 1.1375. The
+macros keep sign-off's figure, their Liberty power plus 8 mW, which is more
+than the larger of the two. No corner has both 100 C and 1.95 V (the slow
+corner is 100 C at 1.6 V, the fast one -40 C at 1.95 V); pairing them is the
+pessimistic choice, made on purpose.
+
+Each wire segment takes its width from the routed DEF's supply wire that it
+lies on, and each via its cut count from the routed DEF's via at that place;
+a via's current is shared evenly among its cuts. The supply's current is
+unidirectional, so it is judged against the DC limits: a wire's current per
+um of width, and a via's current per cut.
+
+Signal and clock nets
+~~~~~~~~~~~~~~~~~~~~~
+
+A signal net's current flows one way while it rises and the other way while
+it falls. For each net the check takes, at the fast corner (1.95 V, the
+sharpest edges):
+
+- C, the net's switched capacitance: its wire capacitance, the larger of the
+  fast corner's (minimum RC) and the slow corner's (maximum RC) extraction,
+  plus its sinks' pin capacitance from the fast Liberty;
+- Q = C * 1.95 V, the charge moved in each transition;
+- n, its transitions per second, from the activity of sign-off's workload
+  at its driver (two per cycle on the clocks: 1.667e8 per second on
+  core_clk). A net with no recorded activity takes core_clk's rate;
+- s, the driver's 20% to 80% transition time at the fast corner, from
+  static timing with the fast corner's parasitics, the smaller of rise and
+  fall.
+
+The current of one transition is taken as a triangle of base s carrying Q,
+which is shorter and more peaked than the real edge (a ramp from 20% to 80%
+over s lasts s / 0.6 from end to end). Then
+
+    I_rms = Q * sqrt(4 n / (3 s))      I_avg = Q * n
+
+where I_avg is the rectified average: both directions counted as one.
+
+Every wire segment and via of the net is charged with the whole net's
+current. That is exact for the driver's first segment and via, which carry
+the charge of the whole net, and an upper bound everywhere else, where only
+the charge of what lies downstream passes. Wire widths come from the routed
+DEF, the layer's default width or the net's non-default rule; cut counts
+from the via's definition.
+
+- A wire is judged on I_rms per um against the AC limit, and on I_avg per um
+  against the DC limit.
+- A via has only a DC figure per cut, which bounds the average current that
+  drives the metal ions one way. A signal's true average is near zero, since
+  its current reverses at every transition; the rectified average I_avg
+  bounds the flux in either direction, so I_avg per cut is compared with
+  the DC figure. Heating, which the RMS sets, is judged on the wires that
+  the via joins, the only heating figures the kit gives.
+
+What the check leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Current crowding at via edges and wire corners, and an uneven share
+  among a via's cuts.
+- The macros' own rings, pins and internal wiring, which belong to the
+  macro, and the standard cells' internal wiring and li1, for which the kit
+  gives no figure.
+- The supply's ripple: the static solve gives the average current only, and
+  no RMS limit is applied to the supply.
+- Glitches, since the workload's activity comes from a run without cell
+  delays, and any temperature rise of a wire above 100 C from its own
+  heating.
+- Recovery under reversing current, which would lengthen a signal wire's
+  life: ignoring it is pessimistic.
