@@ -216,3 +216,57 @@ open, and no case depends on them: the cycle in which a cfg reset drops a
 held response, the cycle in which a read samples STATUS, the order of B
 and R when both are answered, and a bound on the write response latency.
 A held read response dropped by a cfg reset is stated but not tested.
+
+Review of the electromigration method
+=====================================
+
+The specification's section Electromigration was reviewed before its check
+was written, with only the requirements, the kit's current limits and layer
+thicknesses, and the section in hand. The reviewer recomputed the derating
+(7.380e-5 1/K, factors 0.598, 0.698 and 0.814), the unit conversion to
+A/cm2, the supply scale of 1.1375 and the leakage shares, and found them
+right. It found that pairing 100 C with 1.95 V, the triangle of base s,
+the rectified average against the DC figure, the whole-net charge as a
+bound for each segment, and the larger of the two extractions' capacitance
+are each pessimistic. It also noted that the LEF's cut-layer keyword means
+mA/um2 while the kit's comments say per cut, so the check reads the
+figures per cut. The faults below were found, and the section was changed
+for each before the check was written. Runs r11 and r12 are the check on
+releases 1.1 and 1.2.
+
+==== ======================================================== ======== ============================================================ ============================== ==========
+Item Failing case                                             Severity Fix                                                          Covered by                     Status
+==== ======================================================== ======== ============================================================ ============================== ==========
+M1   The limits were called a bound over the references'      high     The claim is made for n = 2 only. The report gives every     r11, r12 (column use n=1)      fixed
+     range, but only at n = 2: at n = 1 (which the survey's            class's use at n = 1 beside the limit at n = 2
+     data also fit) a met1 wire at 1.60 mA/um fails 1.002
+     mA/um
+M2   Mission life and junction temperature are assumed: a     medium   Stated as an assumption. The limits give the kit's own life  no run can cover it (the       open
+     mission 1.5 times the kit's unstated life needs the               at 100 C, and a longer mission multiplies them by r^(-1/n)   requirements give no mission
+     limits times 0.82                                                                                                              life)
+M3   Black's factor applied to the RMS limits, which cap      low      Kept, as the pessimistic choice. A wire or cut over only the r11, r12 (column use 90C), the fixed
+     self-heating: a 0.6 mA clock segment on 0.14 um met2              derated RMS limit is read against the kit's own 90 C figure  em rows of signoff/pending
+     fails 3.649 mA/um but is inside the kit's 6.1                     before anything changes, and the report prints that reading
+M4   Vias were never judged on RMS: a 300 fF clock trunk at   high     Each cut gets an RMS limit, its DC figure times the AC to DC tests/em_check.sh (heavy_net), fixed
+     80 ps passes its single via1 cut at 0.098 mA average              ratio of the metal below it (0.378 mA for via at 100 C), and r11, r12
+     while carrying 0.975 mA RMS                                       vias are judged on both
+M5   Coupling charge undercounted: 60 fF of a 100 fF net's    medium   Ground capacitance plus twice the coupling capacitance, each r11, r12                       fixed
+     wire capacitance is coupling, and a neighbour switching           the larger of the two extractions
+     the other way makes it 160 fF
+M6   Port nets lack their outside load: an output with 300 fF medium   The pin capacitance comes from static timing with the        r11, r12 (m_axis nets carry    fixed
+     beyond its pin is computed at 0.034 mA instead of 0.69            constraints, which includes each output's set_load, and an   their 20 fF)
+     mA                                                                input port's transition comes from the constraints' driving
+                                                                       cell
+M7   Glitches left out: a multiplier net at 0.5 transitions a medium   Every net but the clocks' is charged with three times its    r11, r12                       fixed
+     cycle that really toggles 1.5 times fails where the               workload activity, as a stated allowance, not a bound
+     method passes it
+M8   The supply's RMS never checked: a met1 rail segment at   medium   The met1 rails and the via stacks to met4 are judged on an   r11, r12                       fixed
+     0.40 mA average in 100 ps pulses has 3.6 mA RMS against           RMS bounded by a cycle's whole charge in one triangle of the
+     1.75 mA                                                           shortest cell transition (12.1 ps). The macros' feeds and
+                                                                       the straps carry the macros' current, whose waveform is not
+                                                                       known, and are left out, as the section says
+M9   Even share among a via's cuts: a 2x2 via4 at 5.6 mA      low      Each cut of a via with several cuts is charged with 1.25     r12 (the three-cut feeds)      fixed
+     passes at 1.40 mA per cut, but a row taking 60% fails             times the mean
+M10  Scaling a solved current by k for the cells but not the  low      The section says k applies to every current, the macros'     r11, r12                       fixed
+     macros can't be done on one solve                                 included, which adds to their estimate
+==== ======================================================== ======== ============================================================ ============================== ==========

@@ -702,7 +702,8 @@ The kit's technology LEF (sky130_fd_sc_hd, nominal) gives limits at a
 junction temperature of 90 C only, and states no lifetime for them: an
 average (DC) current per um of width for met1 to met5 and per cut for mcon
 and via to via4, and an RMS (AC) current per um of width for met1 to met5.
-li1 has no figure.
+li1 has no figure. The cut layers' figures are read per cut, as the LEF's
+comments state, not per um2 as the keyword would have it.
 
 The lifetime law is Black's ("Electromigration - A Brief Survey and Some
 Recent Results", section Electromigration, equations 9 and 10 and Figure 5):
@@ -727,19 +728,28 @@ about 0.6 eV for Al-2% Cu, and 1.2 eV for large-grained films glassed by
 chemical vapour deposition (section Electromigration, the text on Figure 5;
 1.48 eV is self-diffusion through the bulk lattice, not a film). The chapter
 "Elettromigrazione" (section 2.3, equation 2.3.1) gives 0.5 to 0.7 eV for
-deposited aluminium. The check takes the largest film value, Ea = 1.2 eV,
-with n = 2, so that no activation energy in the references' range leaves a
-wire over its limit:
+deposited aluminium. We take the largest film value, Ea = 1.2 eV, with
+n = 2, so that at n = 2 no activation energy in the references' range leaves
+a wire over its limit:
 
     factor = exp(-(1.2 / (2 * 8.617e-5)) * 7.380e-5) = exp(-0.514) = 0.598
 
 (0.698 at 0.84 eV, 0.814 at 0.48 eV). Worked example: a via4 cut may carry
 2.49 mA at 90 C, so 2.49 * 0.598 = 1.490 mA at 100 C.
 
-The survey notes that its data fit n = 1 or 3 with about the same activation
-energy. The factor for n = 1 would be the square of the one above (0.358);
-the check keeps n = 2, as the survey plots it, and this choice is a stated
-assumption, not a bound.
+Two assumptions stand behind these limits. The survey notes that its data
+fit n = 1 or 3 with about the same activation energy; at n = 1 the factor
+is the square of the one above (0.358 at 1.2 eV), so the limits are not a
+bound over the exponent, and the check reports each class's margin at n = 1
+as well, for reading. And the requirements give no mission life, while the
+kit's figures rest on a life it does not state: the limits give the kit's
+life at 100 C. A mission longer than that life, by a ratio r, needs the
+limits multiplied by r^(-1/n) (0.82 for r = 1.5 at n = 2).
+
+The kit's RMS figures limit a wire's own heating rather than its
+electromigration life. Black's factor applied to them, as below, is
+therefore pessimistic, and a wire that failed only the derated RMS limit
+would be read against the kit's figure before it was changed.
 
 =========  =================  ===============  ================  ===============
 Layer      DC at 90 C         AC RMS at 90 C   DC at 100 C       AC RMS at 100 C
@@ -749,15 +759,20 @@ met2       2.8 mA/um          6.1 mA/um        1.675 mA/um       3.649 mA/um
 met3       6.8 mA/um          14.9 mA/um       4.068 mA/um       8.913 mA/um
 met4       6.8 mA/um          14.9 mA/um       4.068 mA/um       8.913 mA/um
 met5       10.17 mA/um        22.34 mA/um      6.084 mA/um       13.364 mA/um
-mcon       0.36 mA per cut    none             0.215 mA per cut  none
-via        0.29 mA per cut    none             0.173 mA per cut  none
-via2       0.48 mA per cut    none             0.287 mA per cut  none
-via3       0.48 mA per cut    none             0.287 mA per cut  none
-via4       2.49 mA per cut    none             1.490 mA per cut  none
+mcon       0.36 mA per cut    none             0.215 mA per cut  0.469 mA per cut
+via        0.29 mA per cut    none             0.173 mA per cut  0.378 mA per cut
+via2       0.48 mA per cut    none             0.287 mA per cut  0.626 mA per cut
+via3       0.48 mA per cut    none             0.287 mA per cut  0.629 mA per cut
+via4       2.49 mA per cut    none             1.490 mA per cut  3.264 mA per cut
 =========  =================  ===============  ================  ===============
 
-The script reads the 90 C figures from the technology LEF each run and
-applies the factor; the table is for reading.
+The kit gives a cut no RMS figure. A cut's RMS limit here is its DC figure
+times the AC to DC ratio of the metal below it (2.18 for met1 and met2, 2.19
+for met3 and met4; mcon takes met1's), so that a cut heats no more than the
+wire it ends. A via of several cuts may share its current unevenly, so each
+cut of such a via is charged with 1.25 times the mean (a share of 0.8 of
+the limit). The script reads the 90 C figures from the technology LEF each
+run and applies the factors; the table is for reading.
 
 Supply currents
 ~~~~~~~~~~~~~~~
@@ -773,17 +788,34 @@ takes those currents, scaled to the worst supply of the corners:
   0.69 mW for this netlist, 2.3% of the cells' 30 mW at the typical corner
   and 0.7% of the workload's 102.9 mW. An allowance of 5% covers it.
 
-So every supply current is multiplied by k = 1.083 * 1.05 = 1.1375. The
-macros keep sign-off's figure, their Liberty power plus 8 mW, which is more
-than the larger of the two. No corner has both 100 C and 1.95 V (the slow
-corner is 100 C at 1.6 V, the fast one -40 C at 1.95 V); pairing them is the
-pessimistic choice, made on purpose.
+So every supply current is multiplied by k = 1.083 * 1.05 = 1.1375, the
+macros' included. Their figure, the Liberty power plus 8 mW, is more than
+the larger of the two, and the scaling adds to it. No corner has both 100 C
+and 1.95 V (the slow corner is 100 C at 1.6 V, the fast one -40 C at
+1.95 V); pairing them is the pessimistic choice, made on purpose.
 
 Each wire segment takes its width from the routed DEF's supply wire that it
-lies on, and each via its cut count from the routed DEF's via at that place;
-a via's current is shared evenly among its cuts. The supply's current is
-unidirectional, so it is judged against the DC limits: a wire's current per
-um of width, and a via's current per cut.
+lies on, and each via its cut count from the routed DEF's via at that place.
+The supply's current flows one way, so its average is judged against the DC
+limits: a wire's current per um of width and a via's current per cut.
+
+The static solve gives no RMS. Where the grid feeds the cells (the met1
+rails and the via stacks from met1 to met4), the check bounds it by taking
+a segment's whole charge of one core_clk cycle (its average current times
+12 ns) as one triangle of base s_min, the shortest output transition of any
+standard cell at the fast corner (the macros' unloaded outputs read 1 ps,
+which no cell drives):
+
+    I_rms <= I_avg * sqrt(4 T / (3 s_min)),  T = 12 ns,
+
+and judges that against the RMS limits. The macros' feeds and the met4 and
+met5 straps carry the macros' current, whose waveform the macros' views do
+not give, so their RMS is not judged.
+
+The met5 straps are the block's supply pins, and sign-off feeds them over
+their whole length, as the chip's grid above them does. They therefore
+carry little current in this solve. A chip that fed them from the die's
+edges alone would have to judge them at its own level.
 
 Signal and clock nets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -792,16 +824,22 @@ A signal net's current flows one way while it rises and the other way while
 it falls. For each net the check takes, at the fast corner (1.95 V, the
 sharpest edges):
 
-- C, the net's switched capacitance: its wire capacitance, the larger of the
-  fast corner's (minimum RC) and the slow corner's (maximum RC) extraction,
-  plus its sinks' pin capacitance from the fast Liberty;
+- C, the net's switched capacitance: its ground capacitance plus twice its
+  coupling capacitance (a neighbour may switch the other way), each the
+  larger of the fast corner's (minimum RC) and the slow corner's (maximum
+  RC) extraction, plus its sinks' pin capacitance from the fast Liberty and,
+  on an output port, the load that the constraints give;
 - Q = C * 1.95 V, the charge moved in each transition;
 - n, its transitions per second, from the activity of sign-off's workload
   at its driver (two per cycle on the clocks: 1.667e8 per second on
-  core_clk). A net with no recorded activity takes core_clk's rate;
-- s, the driver's 20% to 80% transition time at the fast corner, from
-  static timing with the fast corner's parasitics, the smaller of rise and
-  fall.
+  core_clk). The workload runs without cell delays, so every net but the
+  clocks' is charged with three times its activity, an allowance for
+  glitches rather than a bound. A net with no recorded activity takes
+  core_clk's rate, times three;
+- s, the driver's 20% to 80% transition time at the fast corner, from static
+  timing with the fast corner's parasitics, the smallest of rise and fall.
+  An input port's transition comes from the driving cell in the
+  constraints.
 
 The current of one transition is taken as a triangle of base s carrying Q,
 which is shorter and more peaked than the real edge (a ramp from 20% to 80%
@@ -818,27 +856,35 @@ the charge of what lies downstream passes. Wire widths come from the routed
 DEF, the layer's default width or the net's non-default rule; cut counts
 from the via's definition.
 
-- A wire is judged on I_rms per um against the AC limit, and on I_avg per um
+- A wire is judged on I_rms per um against the RMS limit and on I_avg per um
   against the DC limit.
-- A via has only a DC figure per cut, which bounds the average current that
-  drives the metal ions one way. A signal's true average is near zero, since
-  its current reverses at every transition; the rectified average I_avg
-  bounds the flux in either direction, so I_avg per cut is compared with
-  the DC figure. Heating, which the RMS sets, is judged on the wires that
-  the via joins, the only heating figures the kit gives.
+- A via is judged on I_avg per cut against the DC figure, and on I_rms per
+  cut against the cut's RMS limit above. The DC figure bounds the average
+  current that drives the metal ions one way. A signal's true average is
+  near zero, since its current reverses at every transition, and the
+  rectified average bounds the flux in either direction.
+
+Verdict and open items
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check reports the worst item of every class, layer and measure, with
+its use of the limit, its use at n = 1 and its use of the kit's own 90 C
+figure, and lists every item over its limit. An item that is not fixed is
+listed in ``signoff/pending`` as ``em:LAYOUT:NET``, where LAYOUT is the
+sign-off configuration of the layout (wildcards allowed), with its figure
+and reason. The check then reports OPEN, and it fails on any item over its
+limit that no row lists, on a row that covers nothing, and on any input it
+cannot read.
 
 What the check leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Current crowding at via edges and wire corners, and an uneven share
-  among a via's cuts.
+- Current crowding at via edges and wire corners, beyond the share allowed
+  to each cut of a via.
 - The macros' own rings, pins and internal wiring, which belong to the
   macro, and the standard cells' internal wiring and li1, for which the kit
   gives no figure.
-- The supply's ripple: the static solve gives the average current only, and
-  no RMS limit is applied to the supply.
-- Glitches, since the workload's activity comes from a run without cell
-  delays, and any temperature rise of a wire above 100 C from its own
-  heating.
+- The RMS of the macros' feeds and of the straps, as above.
+- Any temperature rise of a wire above 100 C from its own heating.
 - Recovery under reversing current, which would lengthen a signal wire's
-  life: ignoring it is pessimistic.
+  life. Ignoring it is pessimistic.
