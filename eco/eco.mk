@@ -236,7 +236,8 @@ eco-handoff: $(ECO_HANDOFF_STAMP)
 # scan chains are the release's, which the ECO keeps.
 eco-own-checks: $(ECO_SRC_STAMP)
 	$(MAKE) --no-print-directory own-checks OWN_DIR=$(ECO_DIR)/own_checks OWN_LAYOUT=$(ECO_PNR_DIR) \
-	    OWN_CHAINS=$(PNR_DIR)/scan_chains.txt OWN_TESTS=$(ECO_SRC)/tests RTL="$(ECO_RTL)"
+	    OWN_CHAINS=$(PNR_DIR)/scan_chains.txt OWN_TESTS=$(ECO_SRC)/tests RTL="$(ECO_RTL)" \
+	    OWN_SIGNOFF=$(BUILD)/signoff/coreg_eco OWN_EM_LAYOUT=coreg_eco
 
 # Sign-off of the ECO, by its own configuration
 eco-signoff-function: eco-src

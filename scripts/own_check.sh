@@ -3,8 +3,10 @@
 #
 # usage: own_check.sh DIR NAME LIMIT COMMAND..
 # The check passes only when COMMAND exits 0 and its verdict says so: a
-# last "PASS: figure" line, or "N passed, 0 failed" with N above 0. The
-# line "NAME | figure | limit | pass" (or FAIL) goes to DIR/NAME.result.
+# last "PASS: figure" line, or "N passed, 0 failed" with N above 0. A last
+# "OPEN: figure" line with exit 0 means that every miss is a listed open
+# item. The line "NAME | figure | limit | pass" (or open, or FAIL) goes to
+# DIR/NAME.result.
 set -uo pipefail
 
 if [ $# -lt 4 ]; then
@@ -24,7 +26,7 @@ status=$?
 
 verdict=""
 figure=""
-line=$(grep -E '^(PASS|FAIL): ' "$log" | tail -n 1)
+line=$(grep -E '^(PASS|OPEN|FAIL): ' "$log" | tail -n 1)
 count=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
 if [ -n "$line" ]; then
     verdict=${line%%:*}
@@ -43,12 +45,15 @@ else
     verdict=FAIL
     figure="no verdict in the output, exit $status (see $log)"
 fi
-if [ $status -ne 0 ] && [ "$verdict" = PASS ]; then
+if [ $status -ne 0 ] && [ "$verdict" != FAIL ]; then
     verdict=FAIL
     figure="$figure, but exit $status"
 fi
 
-result=pass
-[ "$verdict" = PASS ] || result=FAIL
+case $verdict in
+    PASS) result=pass ;;
+    OPEN) result=open ;;
+    *) result=FAIL ;;
+esac
 echo "$name | $figure | $limit | $result" | tee "$dir/$name.result"
-[ "$result" = pass ]
+[ "$result" != FAIL ]

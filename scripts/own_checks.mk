@@ -11,15 +11,18 @@ OWN_CHAINS ?= $(OWN_LAYOUT)/scan_chains.txt
 OWN_LEFS ?= $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 OWN_SRAM_MODEL := tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 OWN_THREADS ?= 4
+OWN_SIGNOFF ?= $(BUILD)/signoff/coreg
+OWN_EM_LAYOUT ?= coreg
 OWN_RUN = SIM="$(SIM_RUN)" bash scripts/own_check.sh $(OWN_DIR)/results
 
-OWN_CHECKS := scan_shift reset_x hold_share cell_list latency floorplan
+OWN_CHECKS := scan_shift reset_x hold_share cell_list latency floorplan em
 OWN_LIMIT_scan_shift := every bit out after exactly the chain's length
 OWN_LIMIT_reset_x := no X on 11 control outputs
 OWN_LIMIT_hold_share := 8% of cell area at most
 OWN_LIMIT_cell_list := qualified cells only
 OWN_LIMIT_latency := 12 cycles at most
 OWN_LIMIT_floorplan := every floorplan and scan target
+OWN_LIMIT_em := every wire and via within its limit at 100 C
 
 .PHONY: own-checks own-tests own-tests-layout $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -64,13 +67,29 @@ own-check-floorplan:
 	@$(OWN_RUN) floorplan "$(OWN_LIMIT_floorplan)" \
 	    env $(PNR_ENV) PNR_DIR=$(OWN_LAYOUT) CHECK_DEF=$(OWN_DEF) $(PNR) scripts/check_floorplan.tcl
 
+# Electromigration, from sign-off's supply currents, activity and
+# parasitics of the same layout, with the fast corner's driver transitions
+own-check-em: PNR_THREADS = $(OWN_THREADS)
+own-check-em:
+	@$(OWN_RUN) em "$(OWN_LIMIT_em)" bash -c '\
+	    set -e; mkdir -p $(OWN_DIR)/em; \
+	    env $(PNR_ENV) PNR_DIR=$(OWN_DIR)/em CORNERS=fast DESIGN_DB=$(OWN_LAYOUT)/final/coreg.odb \
+	        EM_SPEF=$(OWN_SIGNOFF)/parasitics/ff_n40C_1v95.spef EM_NETS=$(OWN_DIR)/em/nets.tsv \
+	        $(PNR) scripts/em_nets.tcl >$(OWN_DIR)/em/nets.log 2>&1 || { tail -20 $(OWN_DIR)/em/nets.log; exit 1; }; \
+	    python3 scripts/check_em.py --tech-lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	        --macro-lef $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	        --def $(OWN_DEF) --signoff $(OWN_SIGNOFF) --nets $(OWN_DIR)/em/nets.tsv \
+	        --spef $(OWN_SIGNOFF)/parasitics/ff_n40C_1v95.spef --spef $(OWN_SIGNOFF)/parasitics/ss_100C_1v60.spef \
+	        --supply VDD --supply VSS $(if $(wildcard signoff/pending),--pending signoff/pending) --layout $(OWN_EM_LAYOUT) \
+	        --report $(OWN_DIR)/em/report.txt'
+
 # Each check against good and bad inputs: small stand-ins here, the
 # routed layout below
 test: own-tests
 
 own-tests:
 	@status=0; \
-	for script in scan_shift reset_x hold_share latency own_check; do \
+	for script in scan_shift reset_x hold_share latency own_check em_check; do \
 	    SIM="$(SIM_RUN)" bash tests/$$script.sh || status=1; \
 	done; \
 	exit $$status

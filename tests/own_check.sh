@@ -17,6 +17,8 @@ expect 0 counts '\| 16 passed, 0 failed \| .* \| pass$' run five "-" bash -c 'ec
 expect 1 counts_failed '\| 15 passed, 1 failed \(utilization\) \| .* \| FAIL$' run six "-" \
     bash -c 'echo "FAIL  utilization: 53.0%"; echo "15 passed, 1 failed"; exit 1'
 expect 1 nothing_passed '\| 0 passed, 0 failed \| .* \| FAIL$' run seven "-" bash -c 'echo "0 passed, 0 failed"'
+expect 0 open_line '\| 2 listed misses \| .* \| open$' run nine "-" bash -c 'echo "OPEN: 2 listed misses"'
+expect 1 open_with_error '\| 2 listed misses, but exit 1 \| .* \| FAIL$' run ten "-" bash -c 'echo "OPEN: 2 listed misses"; exit 1'
 expect 1 missing_command '\| no verdict .*\| FAIL$' run eight "-" "$work/no_such_command"
 
 finish

@@ -1,0 +1,52 @@
+#!/bin/bash
+# Electromigration check against a small layout and changed copies of it
+set -u
+cd "$(dirname "$0")/.."
+
+work=build/tests/em_check
+case_dir=tests/cases/own_checks/em
+kit=$PDK_ROOT/sky130A/libs.ref
+source tests/expect.sh
+
+check() {
+    local signoff=$1 nets=$2
+    shift 2
+    python3 scripts/check_em.py --tech-lef "$kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef" \
+        --macro-lef "$kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+        --def "$case_dir/em.def" --signoff "$signoff" --nets "$nets" \
+        --spef "$case_dir/fast.spef" --spef "$case_dir/slow.spef" --supply VDD --layout em_case \
+        --report "$work/report.txt" "$@"
+}
+
+# Variants: a via4 cut at 1.5 mA, a net with a large load, a line that
+# cannot be read, and a segment on no supply wire
+copy() {
+    rm -rf "$work/$1"
+    cp -r "$case_dir/signoff" "$work/$1"
+}
+copy hot_via
+sed -i 's/^met4,10.0000,10.0000,met5,10.0000,10.0000,1.000e-03/met4,10.0000,10.0000,met5,10.0000,10.0000,1.500e-03/' \
+    "$work/hot_via/ir/VDD.current.csv"
+copy bad_line
+echo 'met4,10.0000,12.0000,met4' >>"$work/bad_line/ir/VDD.current.csv"
+copy off_wire
+echo 'met4,14.0000,5.0000,met4,14.0000,8.0000,1.000e-04' >>"$work/off_wire/ir/VDD.current.csv"
+sed 's/^n1\tu1.X\t0.05\t0.002$/n1\tu1.X\t0.05\t0.3/' "$case_dir/nets.tsv" >"$work/heavy.tsv"
+printf 'em:em_case:VDD  via4 over its limit until the feed gets more cuts\n' >"$work/open_supply"
+printf 'em:em_case:n1  listed though within its limits\n' >"$work/stale"
+printf 'em:other:VDD  another layout\n' >"$work/other_layout"
+
+expect 0 good '^PASS: highest use 76\.4%' check "$case_dir/signoff" "$case_dir/nets.tsv"
+expect 1 hot_via '^OVER supply via4 avg 1\.7062 against 1\.4895 ' check "$work/hot_via" "$case_dir/nets.tsv"
+expect 0 hot_via_open '^OPEN: .* 1 items over their limits, 1 of them listed' \
+    check "$work/hot_via" "$case_dir/nets.tsv" --pending "$work/open_supply"
+expect 1 hot_via_other_layout '^FAIL: .* 1 not listed' \
+    check "$work/hot_via" "$case_dir/nets.tsv" --pending "$work/other_layout"
+expect 1 stale_row '^STALE open row em:em_case:n1' check "$case_dir/signoff" "$case_dir/nets.tsv" --pending "$work/stale"
+expect 1 heavy_net '^OVER signal via rms' check "$case_dir/signoff" "$work/heavy.tsv"
+expect 1 bad_line '^FAIL: the check could not run: .*unread line' check "$work/bad_line" "$case_dir/nets.tsv"
+expect 1 off_wire '^FAIL: the check could not run: VDD segment on met4 at 14\.00 6\.50 lies on no supply wire' \
+    check "$work/off_wire" "$case_dir/nets.tsv"
+expect 1 no_activity '^FAIL: the check could not run: .*activity' check "$work/no_such_folder" "$case_dir/nets.tsv"
+
+finish
