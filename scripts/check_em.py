@@ -312,12 +312,30 @@ def check_supply(args, units, tech_layers, vias, limits, report, shortest_slew):
                 for bx in range(int(box[0] // bucket), int(box[2] // bucket) + 1):
                     for by in range(int(box[1] // bucket), int(box[3] // bucket) + 1):
                         index[(layer, bx, by)].append((box, width, horizontal))
+        # Vias of one crossing, within 2 um of each other, form a group. The
+        # solver may join them into one connection, so a group's current is
+        # the sum of its connections and is shared among all its cuts.
         via_index = collections.defaultdict(list)
+        groups = []
         for (via_net, metals), items in placed_vias.items():
             if via_net != net:
                 continue
-            for point, name, cuts in items:
-                via_index[(metals, point[0] // bucket, point[1] // bucket)].append((point, name, cuts))
+            for point, name, cuts in sorted(items):
+                near = [item for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                        for item in via_index[(metals, point[0] // bucket + dx, point[1] // bucket + dy)]
+                        if abs(item[0][0] - point[0]) + abs(item[0][1] - point[1]) <= 2 * units]
+                joined = {item[3] for item in near}
+                if joined:
+                    group = min(joined)
+                    for other in joined - {group}:
+                        if groups[other] is not groups[group]:
+                            groups[group]["vias"] += groups[other]["vias"]
+                            groups[other] = groups[group]
+                else:
+                    group = len(groups)
+                    groups.append({"vias": [], "amps": 0.0, "metals": metals})
+                groups[group]["vias"].append((point, name, cuts))
+                via_index[(metals, point[0] // bucket, point[1] // bucket)].append((point, name, cuts, group))
 
         path = f"{args.signoff}/ir/{net}.current.csv"
         rows = 0
@@ -368,14 +386,21 @@ def check_supply(args, units, tech_layers, vias, limits, report, shortest_slew):
                     if near is None or distance(near) > units:
                         raise CheckError(f"{net} via {layer0}-{layer1} at {x0 / units:.2f} "
                                          f"{y0 / units:.2f} has no via in the DEF")
-                    _, name, cuts = near
-                    cut_layer = via_cut_layer(vias[name][0], tech_layers)
-                    share = ARRAY_SHARE if cuts > 1 else 1.0
-                    per_cut = amps * 1e3 / cuts * share
-                    where = f"{net} {name} x{cuts} at ({x0 / units:.2f}, {y0 / units:.2f})"
-                    report.add("supply", net, cut_layer, "avg", where, per_cut, limits[cut_layer]["dc"])
-                    if f"{layer0}-{layer1}" in CELL_FEED_LAYERS:
-                        report.add("supply", net, cut_layer, "rms", where, per_cut * crest, limits[cut_layer]["ac"])
+                    groups[near[3]]["amps"] += amps
+        seen = set()
+        for group in groups:
+            if id(group) in seen or not group["amps"]:
+                continue
+            seen.add(id(group))
+            cuts = sum(item[2] for item in group["vias"])
+            (x, y), name, _ = min(group["vias"])
+            cut_layer = via_cut_layer(vias[name][0], tech_layers)
+            share = ARRAY_SHARE if cuts > 1 else 1.0
+            per_cut = group["amps"] * 1e3 / cuts * share
+            where = f"{net} {name} x{cuts} in {len(group['vias'])} vias at ({x / units:.2f}, {y / units:.2f})"
+            report.add("supply", net, cut_layer, "avg", where, per_cut, limits[cut_layer]["dc"])
+            if "-".join(group["metals"]) in CELL_FEED_LAYERS:
+                report.add("supply", net, cut_layer, "rms", where, per_cut * crest, limits[cut_layer]["ac"])
         if rows == 0:
             raise CheckError(f"{path} holds no segment")
         report.note(f"supply {net}: {rows} segments and vias, {left_out} inside macros left out")

@@ -11,9 +11,14 @@ source tests/expect.sh
 check() {
     local signoff=$1 nets=$2
     shift 2
+    check_def "$case_dir/em.def" "$signoff" "$nets" "$@"
+}
+check_def() {
+    local def=$1 signoff=$2 nets=$3
+    shift 3
     python3 scripts/check_em.py --tech-lef "$kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef" \
         --macro-lef "$kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
-        --def "$case_dir/em.def" --signoff "$signoff" --nets "$nets" \
+        --def "$def" --signoff "$signoff" --nets "$nets" \
         --spef "$case_dir/fast.spef" --spef "$case_dir/slow.spef" --supply VDD --layout em_case \
         --report "$work/report.txt" "$@"
 }
@@ -31,6 +36,12 @@ copy bad_line
 echo 'met4,10.0000,12.0000,met4' >>"$work/bad_line/ir/VDD.current.csv"
 copy off_wire
 echo 'met4,14.0000,5.0000,met4,14.0000,8.0000,1.000e-04' >>"$work/off_wire/ir/VDD.current.csv"
+# Three cuts at the crossing share what the solver gives one connection
+copy three_cuts
+sed -i 's/^met4,10.0000,10.0000,met5,10.0000,10.0000,1.000e-03/met4,10.0000,8.4000,met5,10.0000,10.0000,3.000e-03/' \
+    "$work/three_cuts/ir/VDD.current.csv"
+sed 's/^      NEW met4 0 + SHAPE STRIPE ( 10000 10000 ) ring_via ;/      NEW met4 0 + SHAPE STRIPE ( 10000 10000 ) ring_via\n      NEW met4 0 + SHAPE STRIPE ( 10000 8400 ) ring_via\n      NEW met4 0 + SHAPE STRIPE ( 10000 11600 ) ring_via ;/' \
+    "$case_dir/em.def" >"$work/three_cuts.def"
 sed 's/^n1\tu1.X\t0.05\t0.002$/n1\tu1.X\t0.05\t0.3/' "$case_dir/nets.tsv" >"$work/heavy.tsv"
 printf 'em:em_case:VDD  via4 over its limit until the feed gets more cuts\n' >"$work/open_supply"
 printf 'em:em_case:n1  listed though within its limits\n' >"$work/stale"
@@ -43,6 +54,9 @@ expect 0 hot_via_open '^OPEN: .* 1 items over their limits, 1 of them listed' \
 expect 1 hot_via_other_layout '^FAIL: .* 1 not listed' \
     check "$work/hot_via" "$case_dir/nets.tsv" --pending "$work/other_layout"
 expect 1 stale_row '^STALE open row em:em_case:n1' check "$case_dir/signoff" "$case_dir/nets.tsv" --pending "$work/stale"
+expect 0 three_cuts '^supply +via4 +avg +1\.4219 .* ring_via x3 in 3 vias' \
+    check_def "$work/three_cuts.def" "$work/three_cuts" "$case_dir/nets.tsv"
+expect 1 three_cuts_one_via '^OVER supply via4 avg 3\.4125' check "$work/three_cuts" "$case_dir/nets.tsv"
 expect 1 heavy_net '^OVER signal via rms' check "$case_dir/signoff" "$work/heavy.tsv"
 expect 1 bad_line '^FAIL: the check could not run: .*unread line' check "$work/bad_line" "$case_dir/nets.tsv"
 expect 1 off_wire '^FAIL: the check could not run: VDD segment on met4 at 14\.00 6\.50 lies on no supply wire' \
