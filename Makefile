@@ -72,6 +72,9 @@ $(SYNTH_STAMP): | $(LIB_STAMP)
 # Release 1.1, the ECO on the release 1.0 layout
 include eco/eco.mk
 
+# Release 1.2, the electromigration fix on the release 1.1 layout
+include em/em.mk
+
 # Equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_DIR)/coreg.v
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
@@ -141,7 +144,7 @@ test: lib
 	bash tests/cell_list.sh $(BUILD)/lib
 
 # Sign-off, after the layout stages of flow/flow.mk where it is present
-SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final handoff eco-final eco-handoff)
+SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final handoff eco-final eco-handoff em-final em-handoff)
 SIGNOFF_JOBS ?= 6
 
 signoff-design:
@@ -153,15 +156,18 @@ signoff-function:
 signoff-early: pnr-place
 	signoff run signoff/coreg.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
-# The whole sign-off of release 1.0 and of the release 1.1 ECO, each
-# followed by the project's own checks on its layout. Every step runs
-# whatever the verdicts before it were, and the target fails if any fails.
+# The whole sign-off of release 1.0, of the release 1.1 ECO and of the
+# release 1.2 fix, each followed by the project's own checks on its layout.
+# Every step runs whatever the verdicts before it were, and the target
+# fails if any fails.
 signoff: lib synth eco-synth eco-cone $(SIGNOFF_FLOW_TARGETS)
 	status=0; \
 	signoff run signoff/coreg.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	signoff run signoff/coreg_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	signoff run signoff/coreg_em.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) em-own-checks || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -1,0 +1,36 @@
+# Close-up of one macro supply feed, met4 to met5, from a routed DEF
+#
+#   QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/feed_image.tcl
+#
+# IMAGE_DEF names the DEF, IMAGE_FILE the PNG and IMAGE_AREA the window
+# in um (x0 y0 x1 y1).
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set def $::env(IMAGE_DEF)
+set image $::env(IMAGE_FILE)
+set area $::env(IMAGE_AREA)
+
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_def $def
+
+# Supplies on met4, via4 and met5 only
+set shown {
+  {Nets/Signal false}
+  {Nets/Clock false}
+  {Instances/Physical/* false}
+  {Instances/StdCells/* false}
+  {Layers/li1 false}
+  {Layers/met1 false}
+  {Layers/met2 false}
+  {Layers/met3 false}
+  {{Misc/Scale bar} true}
+}
+set options {}
+foreach pair $shown {
+  lappend options -display_option $pair
+}
+save_image -area $area -resolution 0.05 {*}$options $image
+puts "wrote $image"
