@@ -33,6 +33,11 @@ r09-eco-1.1                  SIGNOFF PASS     +0.768   0        +0.078  --      
 r10-release-1.1              SIGNOFF PASS,    +0.768   0        +0.078  --                   deck 0          562,580
                              --release (ECO
                              config)
+r11-em-analysis              EM check on      --       --       --      --                   --              562,580
+                             release 1.1
+r12-em-fix-1.2               SIGNOFF PASS     +0.768   0        +0.078  --                   router 0;       562,580
+                             (release 1.2                                                    deck 0
+                             config)
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
