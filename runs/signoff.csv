@@ -27,3 +27,17 @@ coreg_eco,setup_slack_ns,0.768199
 coreg_eco,synth_cells,36161
 coreg_eco,timed_endpoints,32324
 coreg_eco,wire_length_um,2.74199e+06
+coreg_em,bench_line_cycles,272
+coreg_em,cell_area_um2,562580
+coreg_em,core_area_um2,5.13902e+06
+coreg_em,die_area_um2,5.23772e+06
+coreg_em,excepted_endpoints,1548
+coreg_em,exceptions,10
+coreg_em,hold_slack_ns,0.078104
+coreg_em,max_delays_ns,36
+coreg_em,period_ns,12
+coreg_em,power_mw,102.922
+coreg_em,setup_slack_ns,0.768199
+coreg_em,synth_cells,36161
+coreg_em,timed_endpoints,32324
+coreg_em,wire_length_um,2.74199e+06

@@ -675,7 +675,7 @@ def main():
         if not args.supply:
             raise CheckError("no supply net named")
         check_supply(args, units, tech_layers, vias, limits, report, shortest * 1e-9)
-    except (CheckError, OSError, ValueError, KeyError, StopIteration) as error:
+    except (CheckError, OSError, ValueError, KeyError, StopIteration, ZeroDivisionError) as error:
         with open(args.report, "w") as stream:
             print(f"FAIL: the check could not run: {error}", file=stream)
         print(f"FAIL: the check could not run: {error}")

@@ -13,13 +13,14 @@ def = "build/em/pnr/final/coreg.def"
 gds = "build/em/pnr/final/coreg.gds"
 
 # Metal only: more via4 cuts and met5 patches at the macros' supply feeds.
-# The listed layers are held unchanged: every layer but met5 and via4,
-# which the fix needs.
+# The listed layers are held unchanged: every layer but the three that the
+# fix needs. Each new via carries its own met4 enclosure, which lies on the
+# macro's ring.
 [frozen]
 start = "build/eco/pnr/final/coreg.def"
 keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
-reason = "Release 1.2 adds via4 cuts where the supply grid feeds the macros, for electromigration at 100 C. Only met5 and via4 change, on the two supply nets, and no signal net is routed again."
+layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3"]
+reason = "Release 1.2 adds via4 cuts where the supply grid feeds the macros, for electromigration at 100 C. Only met4 (the new vias' enclosures, on the macro rings), via4 and met5 change, on the two supply nets, and no signal net is routed again."
 
 # Bounds set by the electromigration analysis of release 1.1 (run r11)
 # before the change: the fix touches the two supply nets alone
