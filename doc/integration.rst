@@ -103,6 +103,67 @@ Firmware that reads ID can tell the releases apart by the version field
 (0x01 or 0x02). Release 1.1 is a base-layer change, so it needs a full
 mask set.
 
+Release 1.2
+===========
+
+Release 1.2 changes the supply grid only. Each place where a met5 strap
+crosses a macro's supply ring (426 in all) gets a met5 patch along the ring
+and two more via4 cuts, three in all (two at the six crossings nearest a
+ring's end). The change is metal-only: met5 and via4, no cell, no signal
+wire (run r12). ``make handoff`` writes the release 1.2 views into
+``build/handoff_1.2``.
+
+Compared with release 1.1's folder, the chip sees these changes:
+
+=================================== =========================================
+Views                               Change
+=================================== =========================================
+coreg.lef, netlists, scan DEF and   none (equal files)
+chain list, cell lists
+GDS, DEF, database                  the patches and cuts on met5 and via4
+SPEF, three corners                 signal nets next to a patch gain a little
+                                    coupling
+timing views, three corners         5 ps at most at ss (2 ps at tt, 1 ps at
+                                    ff)
+both SDC files                      the register clock pin that the port
+                                    budgets count from (the helper's choice
+                                    moves with the clock arrivals)
+=================================== =========================================
+
+Electromigration
+----------------
+
+The block meets the specification's electromigration limits at 100 C
+(section Electromigration) in every supply wire and via, with the margins
+below. The chip team should note three things.
+
+* The limits rest on the kit's 90 C figures, derated with Black's law at
+  n = 2 and Ea = 1.2 eV. The kit states no lifetime for them, and the
+  requirements give no mission life, so the margins hold for the kit's own
+  life. At n = 1 the macro feeds would be over (124% of the limit).
+* The met5 straps are the block's supply pins. Sign-off's drop analysis
+  feeds them over their whole length, as the chip's grid above them does,
+  so they carry almost no current in the block's own analysis. A chip grid
+  that fed them from the die's edges alone must judge them at its level.
+* 47 clock nets and 2 signal nets exceed the derated RMS limits at their
+  single via cuts, at up to 163% of the limit and 98% of the kit's own
+  90 C figure. They are open items, listed with their figures in the
+  pending list. The kit's vias have one cut, and a second cut or a slower
+  driver was not made in this release.
+
+=================== ======================== ========== ========== ==========
+Class               Worst item               Release    Release    Use at n=1
+                                             1.1        1.2        (1.2)
+=================== ======================== ========== ========== ==========
+supply, DC          via4 at a macro feed     132.0%     74.1%      123.9%
+supply, DC          met1 rail                3.3%       3.3%       5.6%
+supply, RMS bound   via, met1 to met2 stack  58.5%      58.5%      97.7%
+clock, DC           via                      31.9%      31.9%      53.4%
+clock, RMS          via                      163.2%     163.2%     272.8%
+signal, DC          via                      19.6%      19.6%      32.7%
+signal, RMS         via                      134.7%     134.7%     225.1%
+=================== ======================== ========== ========== ==========
+
 Clocks
 ======
 

@@ -33,6 +33,10 @@ Release 1.1 changes the register file only: a write to ID or STATUS
 answers SLVERR, and ID's version field reads 0x02. ``rtl/`` stays as
 frozen for release 1.0. The change is a patch in ``eco/`` that the build
 applies to a copy, and an ECO on the routed release 1.0 layout (run r09).
+
+Release 1.2 changes the supply grid only: each macro feed gets three via4
+cuts, for the electromigration limits below (run r12). Its logic is
+release 1.1's.
 The reference model has no register file, so it is unchanged.
 
 Normal operation
