@@ -35,8 +35,12 @@ r10-release-1.1              SIGNOFF PASS,    +0.768   0        +0.078  --      
                              config)
 r11-em-analysis              EM check on      --       --       --      --                   --              562,580
                              release 1.1
-r12-em-fix-1.2               SIGNOFF PASS     +0.768   0        +0.078  --                   router 0;       562,580
-                             (release 1.2                                                    deck 0
+r12-em-fix-1.2               SIGNOFF PASS     +0.768   0        +0.078  --                   deck 0          562,580
+                             (release 1.2
+                             config)
+r13-release-1.2              SIGNOFF PASS,    +0.768   0        +0.078  --                   deck 0          562,580
+                             --release
+                             (release 1.2
                              config)
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
