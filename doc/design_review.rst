@@ -222,7 +222,7 @@ Review of the electromigration method
 
 The specification's section Electromigration was reviewed before its check
 was written, with only the requirements, the kit's current limits and layer
-thicknesses, and the section in hand. The reviewer recomputed the derating
+thicknesses, and the section in hand. The review recomputed the derating
 (7.380e-5 1/K, factors 0.598, 0.698 and 0.814), the unit conversion to
 A/cm2, the supply scale of 1.1375 and the leakage shares, and found them
 right. It found that pairing 100 C with 1.95 V, the triangle of base s,
