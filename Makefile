@@ -139,12 +139,15 @@ $(BENCH_STAMP):
 	test $$failed -eq 0
 	touch $@
 
-# Own tests of the scripts
+# Own tests of the scripts, and the release 1.1 cfg_reset run on a register
+# file that keeps a read response through a cfg reset
 test: lib
 	bash tests/cell_list.sh $(BUILD)/lib
+	bash tests/cfg_reset_read.sh $(BUILD)
 
 # Sign-off, after the layout stages of flow/flow.mk where it is present
-SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final handoff eco-final eco-handoff em-final em-handoff)
+SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final handoff eco-final eco-handoff em-final em-handoff \
+                          cuts-final cuts-handoff)
 SIGNOFF_JOBS ?= 6
 
 signoff-design:

@@ -215,7 +215,29 @@ The testbench authors also listed outcomes that the document still leaves
 open, and no case depends on them: the cycle in which a cfg reset drops a
 held response, the cycle in which a read samples STATUS, the order of B
 and R when both are answered, and a bound on the write response latency.
-A held read response dropped by a cfg reset is stated but not tested.
+A held read response dropped by a cfg reset is now tested in test=cfg_reset,
+which holds a TILE_LINES read response into a cfg reset of four cycles.
+The case was seen to fail on a copy of the release 1.1 RTL that keeps the
+response through the reset, and make test repeats that run. The case asks
+only that RVALID is low by the end of the shortest reset (four cfg_clk
+cycles) and stays low until a new read, since the synchronizer holds the
+response for the first two cfg_clk edges after cfg_rst_n falls.
+
+Writing that case, the testbench author noted where the interface document
+leaves a chip team to guess. These are open, and no case depends on them
+beyond what the case above asks:
+
+- "a cfg reset drops it" gives no cycle, and the port table calls cfg_rst_n
+  asynchronous while the drop waits for the synchronizer;
+- "4 cycles at least" does not name cfg_clk;
+- "the first cycle after a cfg reset ends" does not say whether that is
+  the port's rising edge or the synchronizer's release two cycles later,
+  and "served normally" gives no bound on ARREADY;
+- the document does not itself say that the AXI4-Lite valid and ready
+  outputs are low during a cfg reset, nor that no stale response may follow
+  it (the specification says the first);
+- a table read accepted but not yet answered when a cfg reset comes has no
+  stated outcome.
 
 Review of the electromigration method
 =====================================

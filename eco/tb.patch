@@ -27,7 +27,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
      end
    endtask
  
-@@ -598,16 +598,312 @@
+@@ -598,16 +598,360 @@
    endtask
  
    task automatic read_expect(input logic [15:0] addr, input logic [31:0] expect_data,
@@ -253,6 +253,54 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
 +    end
 +  endtask
 +
++  // Read left with its response waiting: returns once RVALID is up, with
++  // RREADY still low
++  task automatic read_unready(input logic [15:0] addr, input string label,
++                              output logic [31:0] data, output logic [1:0] resp);
++    bit address_done;
++    int cycles;
++    off_edge();
++    s_axil_araddr = addr;
++    s_axil_arvalid = 1'b1;
++    s_axil_rready = 1'b0;
++    address_done = 1'b0;
++    cycles = 0;
++    data = 'x;
++    resp = 2'bxx;
++    forever begin
++      @(posedge cfg_clk);
++      if (s_axil_rvalid === 1'b1) begin
++        if (!address_done) begin
++          fail($sformatf("%s: data before its address", label));
++        end
++        data = s_axil_rdata;
++        resp = s_axil_rresp;
++        break;
++      end
++      address_done = address_done || (s_axil_arvalid && s_axil_arready === 1'b1);
++      cycles++;
++      if (cycles > AXIL_TIMEOUT) begin
++        fail($sformatf("%s: read of %h not answered", label, addr));
++        break;
++      end
++      off_edge();
++      s_axil_arvalid = !address_done;
++    end
++    off_edge();
++    s_axil_arvalid = 1'b0;
++  endtask
++
++  task automatic expect_read_held(input logic [31:0] data, input logic [1:0] resp, input int cycles,
++                                  input string label);
++    for (int k = 1; k <= cycles; k++) begin
++      @(posedge cfg_clk);
++      if (s_axil_rvalid !== 1'b1 || s_axil_rresp !== resp || s_axil_rdata !== data) begin
++        fail($sformatf("%s: RVALID %b RRESP %0d RDATA %h after %0d cycles, expected 1, %0d and %h",
++                       label, s_axil_rvalid, s_axil_rresp, s_axil_rdata, k, resp, data));
++      end
++    end
++  endtask
++
 +  // Read whose response is held with RREADY low for hold cycles. A second
 +  // read waits on AR meanwhile and must not be accepted before the release.
 +  task automatic read_held(input logic [15:0] addr, input int hold, input logic [15:0] next_addr,
@@ -343,7 +391,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
    task automatic read_reg(input logic [15:0] addr, output logic [31:0] data);
      logic [1:0] resp;
      axil_read(addr, data, resp);
-@@ -1097,6 +1393,7 @@
+@@ -1097,6 +1441,7 @@
  
          // Table accesses while the engine runs
          write_expect(table_address(7), ~case_tables[7], 4'hF, SLVERR);
@@ -351,7 +399,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
          read_expect(table_address(512 + 3), 32'h0, SLVERR);
          write_expect(table_address(1024 + 300), ~case_tables[1024 + 300], 4'hF, SLVERR);
          read_reg(STATUS_ADDR, status);
-@@ -1198,6 +1495,10 @@
+@@ -1198,6 +1543,10 @@
      int          writes_before;
      int          line_end;
      logic [31:0] status;
@@ -362,7 +410,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
      load_case("tiles3");
      load_tables();
      idle_access_at_core_reset(40);
-@@ -1240,8 +1541,15 @@
+@@ -1240,8 +1589,15 @@
          read_expect(STATUS_ADDR, CORE_RESET, OKAY);
          read_expect(table_address(6), 32'h0, SLVERR);
          write_expect(COMMIT_ADDR, 32'h1, 4'hF, SLVERR);
@@ -378,7 +426,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
  
          // Release, with a table write in the first cycle after it
          @(posedge cfg_clk);
-@@ -1276,9 +1584,67 @@
+@@ -1276,9 +1632,69 @@
      // Writes refused at the two resets never landed
      read_expect(table_address(5), case_tables[5], OKAY);
      read_expect(table_address(40), case_tables[40], OKAY);
@@ -441,12 +489,14 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
    endtask
  
    task automatic test_cfg_reset();
-+    logic [1:0] resp;
-+    string      label;
++    logic [31:0] data;
++    logic [1:0]  resp;
++    bit          dropped;
++    string       label;
      load_case("tiles3");
      load_tables();
      read_expect(table_address(1), case_tables[1], OKAY);
-@@ -1299,12 +1665,23 @@
+@@ -1299,12 +1715,23 @@
          read_expect(STICKY_ADDR, DISCARD | case_info[3], OKAY);
          read_expect(table_address(9), 32'h0, SLVERR);
  
@@ -470,7 +520,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
          #(period_ns / 4.0);
          cfg_rst_n = 1'b1;
  
-@@ -1318,6 +1695,9 @@
+@@ -1318,6 +1745,9 @@
          for (int k = 0; k < SEED_WORDS; k++) begin
            read_expect(16'(SEED_ADDR + 4 * k), 32'h0, OKAY);
          end
@@ -480,7 +530,47 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
  
          // The next tile waits for a new commit
          if (src_index > tile_first[2]) begin
-@@ -1352,6 +1732,13 @@
+@@ -1329,6 +1759,39 @@
+     join
+     finish_burst(case_info[3]);
+     check_tables();
++
++    // Read response still waiting when a reset comes
++    label = "TILE_LINES read response held into a cfg reset";
++    write_reg(LINES_ADDR, 32'h123);
++    read_unready(LINES_ADDR, label, data, resp);
++    if (resp !== OKAY || data !== 32'h123) begin
++      fail($sformatf("%s: answered %h response %0d, expected 00000123 OKAY", label, data, resp));
++    end
++    expect_read_held(data, resp, 2, label);
++
++    // Reset of the minimum length. The cycle in which it drops the response
++    // is not specified, so RVALID must be low by the last edge and stay low
++    // once it has dropped.
++    @(posedge cfg_clk);
++    #(period_ns / 4.0);
++    cfg_rst_n = 1'b0;
++    dropped = 1'b0;
++    for (int k = 1; k <= 4; k++) begin
++      @(posedge cfg_clk);
++      if (dropped && s_axil_rvalid !== 1'b0) begin
++        fail($sformatf("%s: RVALID %b again %0d cycles into the reset", label, s_axil_rvalid, k));
++      end
++      dropped = dropped || s_axil_rvalid === 1'b0;
++    end
++    if (s_axil_rvalid !== 1'b0) begin
++      fail($sformatf("%s: RVALID still high at the end of the reset", label));
++    end
++    #(period_ns / 4.0);
++    cfg_rst_n = 1'b1;
++
++    // New read in the first cycle after the reset, answered with no stale
++    // response before it
++    read_expect(LINES_ADDR, 32'd16, OKAY, {label, ", read in the first cycle after the reset"});
+   endtask
+ 
+   task automatic test_commit();
+@@ -1352,6 +1815,13 @@
          commit();
          commit_cycle[1] = axil_last_accept_cycle;
  
@@ -494,7 +584,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
          // Tile 2 start presented before the commit
          wait_not_pending();
          write_set(2);
-@@ -1453,14 +1840,18 @@
+@@ -1453,14 +1923,18 @@
      logic [1:0]  resp;
      logic [31:0] read_data;
      logic [1:0]  read_resp;
@@ -518,7 +608,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
      read_expect(STICKY_ADDR, 32'h0, OKAY);
      read_expect(COMMIT_ADDR, 32'h0, OKAY);
      read_expect(LINES_ADDR, 32'd16, OKAY);
-@@ -1469,11 +1860,93 @@
+@@ -1469,11 +1943,93 @@
        read_expect(16'(SEED_ADDR + 4 * k), 32'h0, OKAY);
      end
  
@@ -617,7 +707,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
  
      // Reserved bits read 0
      write_reg(LINES_ADDR, 32'hFFFF_FFFF);
-@@ -1519,6 +1992,14 @@
+@@ -1519,6 +2075,14 @@
      write_reg(LINES_ADDR, 32'd17);
      read_expect(LINES_ADDR, 32'd17, OKAY);
  
@@ -632,7 +722,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
      // Byte strobes
      write_reg(SEED_ADDR, 32'hFFFF_FFFF);
      write_expect(SEED_ADDR, 32'h1234_5678, 4'b0101, OKAY);
-@@ -1558,8 +2039,8 @@
+@@ -1558,8 +2122,8 @@
      write_reg(table_address(0), 32'h0000_0001);
      write_reg(table_address(512), 32'h0000_0002);
      write_reg(table_address(1024), 32'h0000_0003);
@@ -643,7 +733,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
      foreach (unmapped[i]) begin
        read_expect(unmapped[i], 32'h0, SLVERR);
        write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
-@@ -1599,6 +2080,42 @@
+@@ -1599,6 +2163,42 @@
      if (read_resp !== OKAY || read_data !== 32'h0BAD_F00D) begin
        fail($sformatf("table read beside a write returned %h response %0d, expected the written 0BADF00D", read_data, read_resp));
      end
@@ -686,7 +776,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
  
      // Tile set locked while PENDING
      load_case("fullscale");
-@@ -1606,6 +2123,11 @@
+@@ -1606,6 +2206,11 @@
      commit();
      read_expect(COMMIT_ADDR, 32'h1, OKAY);
      read_expect(STATUS_ADDR, IDLE | PENDING, OKAY);
@@ -698,7 +788,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
      write_expect(LINES_ADDR, 32'd20, 4'hF, SLVERR);
      read_expect(LINES_ADDR, case_sets[0] & 32'h7FF, OKAY);
      write_expect(CTRL_ADDR, 32'h3, 4'hF, SLVERR);
-@@ -1615,6 +2137,12 @@
+@@ -1615,6 +2220,12 @@
        write_expect(16'(SEED_ADDR + 4 * k), ~set_value, 4'hF, SLVERR);
        read_expect(16'(SEED_ADDR + 4 * k), set_value, OKAY);
      end
@@ -711,7 +801,7 @@ Release 1.1 testbench: ID reads 0x43520206, and writes to ID and STATUS answer S
  
      // COMMIT while pending has no effect
      commit();
-@@ -1648,6 +2176,14 @@
+@@ -1648,6 +2259,14 @@
      read_expect(COMMIT_ADDR, 32'h0, OKAY);
      read_expect(table_address(1024 + 256 + 44), case_tables[1024 + 256 + 44] ^ 32'hF000_F000, OKAY);
  
