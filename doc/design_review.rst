@@ -292,3 +292,50 @@ M9   Even share among a via's cuts: a 2x2 via4 at 5.6 mA      low      Each cut 
 M10  Scaling a solved current by k for the cells but not the  low      The section says k applies to every current, the macros'     r11, r12                       fixed
      macros can't be done on one solve                                 included, which adds to their estimate
 ==== ======================================================== ======== ============================================================ ============================== ==========
+
+Review of the charge along the routed tree
+==========================================
+
+Release 1.3 changed one part of the specification's Electromigration
+section: a signal or clock net's wire pieces and vias are no longer each
+charged with the whole net, but with what lies beyond them on the routed
+tree seen from the driver. The changed section was reviewed before the
+check adopted it, with only the requirements, the kit's current limits,
+thicknesses and capacitance per layer, and the section in hand. The tree
+walk that run r14 uses to place each item on its net had been written for
+that analysis, and the findings below changed it before the check used it
+for a verdict. The review confirmed that the charge beyond an element is
+exactly what it moves on a tree, so the average current is right, that
+charging a piece with all of its own capacitance is pessimistic, and that
+the worked example's arithmetic held.
+
+==== ======================================================== ======== ============================================================ ============================== ==========
+Item Failing case                                             Severity Fix                                                          Covered by                     Status
+==== ======================================================== ======== ============================================================ ============================== ==========
+D1   Loops: only the piece that closes a loop kept the whole  high     Every element on a loop carries all that lies beyond the     tests/em_check.sh (tree_loop), fixed
+     charge, so a via on the other path read 0 mA where it             loop's entry node, and the closing piece's capacitance       r14 (340 nets with loops)
+     carries half of 300 fF (151%)                                     counts beyond that node
+D2   A pin touched at two nodes split the tree: routing       high     A sink's pin conducts between its nodes. Pieces that the     r14 (6 nets routed through a   fixed
+     beyond a pin went unreached, and the via before it read           walk does not reach, and their pins, are added to every      pin, no pin off the tree)
+     8 fF where 128 fF pass (127%)                                     element and charged whole themselves
+D3   Coupling spread by length: all 40 fF of coupling along   high     Only ground capacitance is shared by length. Twice the       r14                            fixed
+     one branch gave its via 71% where 111% is right                   net's whole coupling is added to every element
+D4   A branch near the driver charges during the steep start  high     An element with less than the whole charge takes as s the    r14                            fixed, but
+     of the edge: 150 fF on the pin, 1 pF behind 200 ohm,              smaller of the driver's s and the fast Liberty transition                                   548 nets
+     read 88% where a transient gives 130%                             of the driver cell into that element's own charge. Nets                                     keep s
+                                                                       driven by a macro or a port have no table and keep s, as
+                                                                       the section states
+D5   TAPER and split pieces had no stated width: a tapered    medium   A TAPER segment takes the layer's default width, TAPERRULE   r15 (the widened pieces)       fixed
+     0.14 um piece of a double-width rule read at 60%                  its rule's width, and every piece its parent segment's
+     instead of 121%
+D6   Worked example: the activity (1.04e8) disagreed with     medium   The section says clocks take the workload's activity, less   the section                    fixed
+     "two per cycle on the clocks", and the cuts on the pins           behind a clock gate, and names the mcon and the M1M2_PR cut
+     are mcon cuts                                                     each with its own figure
+D7   The comparison report was worded so that it read as      low      Reworded. Only the per-element figures decide the verdict    the section                    fixed
+     charging each element with itself
+D8   "The first wire pieces off it" undefined, output ports'  low      Every element that starts on the driver's pin or on a via    the section                    fixed
+     load not placed, and the method's optimism unstated               stacked on it keeps the whole charge; an output port is a
+                                                                       sink at its nodes; where the method reads lower than the
+                                                                       whole-net charge is stated
+==== ======================================================== ======== ============================================================ ============================== ==========
+

@@ -835,8 +835,9 @@ sharpest edges):
   on an output port, the load that the constraints give;
 - Q = C * 1.95 V, the charge moved in each transition;
 - n, its transitions per second, from the activity of sign-off's workload
-  at its driver (two per cycle on the clocks: 1.667e8 per second on
-  core_clk). The workload runs without cell delays, so every net but the
+  at its driver (at most two per cycle on the clocks: 1.667e8 per second
+  on core_clk, less behind a clock gate). The workload runs without cell
+  delays, so every net but the
   clocks' is charged with three times its activity, an allowance for
   glitches rather than a bound. A net with no recorded activity takes
   core_clk's rate, times three;
@@ -853,12 +854,77 @@ over s lasts s / 0.6 from end to end). Then
 
 where I_avg is the rectified average: both directions counted as one.
 
-Every wire segment and via of the net is charged with the whole net's
-current. That is exact for the driver's first segment and via, which carry
-the charge of the whole net, and an upper bound everywhere else, where only
-the charge of what lies downstream passes. Wire widths come from the routed
-DEF, the layer's default width or the net's non-default rule; cut counts
-from the via's definition.
+Each wire piece and via is charged with the charge of what lies beyond it
+on the routed tree, seen from the driver:
+
+- The net's routing is read from the DEF as a graph. Its nodes are the
+  wire ends, the via positions on each of a via's two metals, and every
+  point where another wire or a via meets a wire, which splits the wire
+  there. Wire pieces and vias are its edges, and each piece keeps the
+  width of the routed segment it was cut from.
+- A pin joins the graph at every node of its own layer that lies on one of
+  its shapes, with the cells' and macros' pin shapes from their LEF views
+  and the ports' shapes from the DEF. A sink's pin conducts between the
+  nodes that lie on it. An output port is a sink at its own nodes,
+  carrying the load that the constraints give. The graph is walked breadth
+  first from the driver's pin, or from the input port that drives the net.
+- The net's ground capacitance (the larger of the two extractions) is
+  shared among its wire pieces in proportion to length times the layer's
+  capacitance per um from the technology LEF (area capacitance times width
+  plus twice the edge capacitance). Vias carry none. The extraction does
+  not say where along the net the coupling lies, so twice the net's whole
+  coupling is added to the charge of every element.
+- An element is charged with the pin capacitance of the sinks that lie
+  beyond it, the ground capacitance of the pieces beyond it and its own,
+  and the coupling above. The charge never exceeds the whole net's.
+- Every element that starts on the driver's pin or on a via stacked on it
+  keeps the whole net's charge. This covers the driver's via stack and the
+  first wire pieces off it.
+- Where the routing closes a loop (two paths between the same nodes, or a
+  path through a sink's pin), every element on the loop carries all that
+  lies beyond the loop's entry node, and the piece that closes it counts
+  beyond that node for the elements upstream.
+- A sink pin that joins no node, pieces that the walk does not reach and
+  the pins on them, and any part of the net's pin capacitance that the
+  sinks' own figures leave out are added to the charge of every element,
+  and unreached pieces are charged whole. A net whose driver joins no node
+  is charged whole throughout.
+- n stays the driver's, which is exact, since every element of a net
+  switches with it. The edge does not. A branch near the driver charges
+  during the steep start of the driver's edge, when wire resistance still
+  hides the far load, so its current can be more peaked than the whole
+  net's edge suggests. An element that carries less than the whole charge
+  therefore takes as s the smaller of the driver's own s and the fast
+  Liberty's output transition of the driver cell into that element's own
+  charge, at the driver's fastest input edge. Nets driven by a macro or
+  an input port have no such table and keep s.
+
+Compared with the whole-net charge this reads lower wherever an element
+carries only part of the net. The rules above keep it pessimistic where we
+know the current's path is uncertain: loops, unreached routing, coupling
+and near branches. The check also reports, for comparison, the worst items
+with every element charged with its whole net at the driver's s. Only the
+per-element figures decide the verdict. Wire widths come from the routed
+DEF: the layer's default width, the net's non-default rule, the layer's
+default width for a segment drawn with TAPER, or the rule's width for one
+drawn with TAPERRULE. Cut counts come from the via's definition.
+
+For example, clknet_6_6__f__1333_ runs from clkbuf_6_6__f__1333_ to two
+leaf buffers, a branch behind a clock gate. Clock nets take the workload's
+activity at their driver, here 1.04e8 transitions a second, and core_clk's
+two per cycle (1.667e8) only where no activity is recorded. Its ground
+capacitance is 0.0958 pF, its coupling 0.0653 pF and its pins 0.0068 pF
+(slow extraction), so C = 0.0958 + 2 * 0.0653 + 0.0068 = 0.233 pF and
+Q = 0.454 pC. With s = 75.3 ps the whole net's I_rms is 0.454 pC *
+sqrt(4 * 1.04e8 / (3 * 75.3 ps)) = 0.617 mA. The driver's single mcon
+(L1M1_PR) and the M1M2_PR cut stacked on it carry all of it: 131% of the
+mcon's 0.469 mA and 163% of the via cut's 0.378 mA. The mcon onto
+clkbuf_leaf_30__1333_/A carries that pin's 1.88 fF and, since the
+extraction does not place it, the net's whole coupling, 0.133 pF in all.
+The clkbuf_16's fast output transition into 0.133 pF is 74.3 ps, just
+under s, so I_rms = 0.259 pC * sqrt(4 * 1.04e8 / (3 * 74.3 ps)) = 0.353 mA:
+75% of the mcon's limit, and 93% on the M1M2_PR cut stacked on it. Charged
+with the whole net, the two read 131% and 163%.
 
 - A wire is judged on I_rms per um against the RMS limit and on I_avg per um
   against the DC limit.
@@ -875,8 +941,8 @@ The check reports the worst item of every class, layer and measure, with
 its use of the limit, its use at n = 1 and its use of the kit's own 90 C
 figure, and lists every item over its limit. An item that is not fixed is
 listed in ``signoff/pending`` as ``em:LAYOUT:NET``, where LAYOUT is the
-sign-off configuration of the layout (wildcards allowed), with its figure
-and reason. The check then reports OPEN, and it fails on any item over its
+sign-off configuration of the layout, or several separated by commas
+(wildcards allowed), with its figure and reason. The check then reports OPEN, and it fails on any item over its
 limit that no row lists, on a row that covers nothing, and on any input it
 cannot read.
 

@@ -9,6 +9,8 @@ import math
 import re
 import sys
 
+import em_tree
+
 BOLTZMANN_EV = 8.617333262e-5
 KIT_KELVIN = 363.15
 HOT_KELVIN = 373.15
@@ -43,7 +45,8 @@ def read_tech_lef(path):
         if not words:
             continue
         if words[0] == "LAYER" and via is None and len(words) == 2:
-            layer = {"name": words[1], "type": None, "width": None, "dc": None, "ac": None}
+            layer = {"name": words[1], "type": None, "width": None, "dc": None, "ac": None,
+                     "area_cap": 0.0, "edge_cap": 0.0}
             layers[words[1]] = layer
             order.append(words[1])
         elif words[0] == "VIA" and len(words) >= 2:
@@ -70,6 +73,10 @@ def read_tech_lef(path):
                 layer["dc"] = float(words[2])
             elif words[:2] == ["ACCURRENTDENSITY", "RMS"]:
                 layer["ac"] = float(words[2])
+            elif words[:2] == ["CAPACITANCE", "CPERSQDIST"]:
+                layer["area_cap"] = float(words[2])
+            elif words[0] == "EDGECAPACITANCE":
+                layer["edge_cap"] = float(words[1])
     return layers, order, vias
 
 
@@ -176,10 +183,13 @@ def route_tokens(words, start, via_metals):
             if index < len(words) and re.fullmatch(r"\d+", words[index]):
                 width = int(words[index])
                 index += 1
-            elif index < len(words) and words[index] in ("TAPER", "TAPERRULE"):
+            elif index < len(words) and words[index] == "TAPER":
                 # A taper takes the layer's default width, not the net's rule
                 width = "taper"
-                index += 1 if words[index] == "TAPER" else 2
+                index += 1
+            elif index < len(words) and words[index] == "TAPERRULE":
+                width = ("rule", words[index + 1])
+                index += 2
             continue
         if word == "(":
             end = words.index(")", index)
@@ -468,30 +478,147 @@ def read_net_table(path):
     nets = {}
     with open(path) as stream:
         header = stream.readline().rstrip("\n").split("\t")
-        if header != ["net", "driver", "slew_ns", "pin_cap_pf"]:
+        if header != ["net", "driver", "slew_ns", "pin_cap_pf", "cell", "input_slew_ns"]:
+            raise CheckError(f"{path}: unexpected header {header}")
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise CheckError(f"{path}: unread line {line.strip()}")
+            name, driver, slew, pin_cap, cell, input_slew = fields
+            nets[name.replace("\\", "")] = (driver.replace("\\", ""), float(slew) if slew else None, float(pin_cap),
+                                            cell, float(input_slew) if input_slew else None)
+    return nets
+
+
+def group_end(text, start):
+    """Index just past the brace group that opens at or after start."""
+    depth = 0
+    index = text.index("{", start)
+    while True:
+        brace = re.compile(r"[{}]").search(text, index)
+        if brace is None:
+            raise CheckError("unbalanced braces in the Liberty")
+        depth += 1 if brace.group() == "{" else -1
+        index = brace.end()
+        if depth == 0:
+            return index
+
+
+def read_transitions(path, cells):
+    """Output transition tables of the named cells: {(cell, pin): [(in, load, values)]}."""
+    text = open(path).read()
+    tables = {}
+    for cell in cells:
+        match = re.search(r'cell \("?' + re.escape(cell) + r'"?\) \{', text)
+        if not match:
+            continue
+        body = text[match.start():group_end(text, match.start())]
+        for pin_match in re.finditer(r'\n\s*pin \("?([^")]+)"?\) \{', body):
+            pin_body = body[pin_match.start():group_end(body, pin_match.start())]
+            if not re.search(r'direction : "?output"?', pin_body):
+                continue
+            found = []
+            for table in re.finditer(r"(rise|fall)_transition \(", pin_body):
+                table_body = pin_body[table.start():group_end(pin_body, table.start())]
+                numbers = {}
+                for key in ("index_1", "index_2", "values"):
+                    field = re.search(key + r'\s*\(([^)]*)\)', table_body)
+                    if not field:
+                        raise CheckError(f"{cell}/{pin_match.group(1)}: transition table without {key}")
+                    numbers[key] = [float(v) for v in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", field.group(1))]
+                width = len(numbers["index_2"])
+                rows = [numbers["values"][i:i + width] for i in range(0, len(numbers["values"]), width)]
+                if len(rows) != len(numbers["index_1"]):
+                    raise CheckError(f"{cell}/{pin_match.group(1)}: transition table of the wrong size")
+                found.append((numbers["index_1"], numbers["index_2"], rows))
+            if found:
+                tables[(cell, pin_match.group(1))] = found
+    return tables
+
+
+def interpolate(axis, value):
+    """Index and fraction for linear interpolation, extrapolating at both ends."""
+    if len(axis) == 1:
+        return 0, 0.0
+    index = max(0, min(len(axis) - 2, next((i for i in range(len(axis) - 1) if value < axis[i + 1]),
+                                           len(axis) - 2)))
+    return index, (value - axis[index]) / (axis[index + 1] - axis[index])
+
+
+def fastest_transition(tables, input_slew, load):
+    """The driver's fastest output transition, in ns, into load pF."""
+    best = None
+    for index_1, index_2, rows in tables:
+        i, fi = interpolate(index_1, input_slew)
+        j, fj = interpolate(index_2, load)
+        row = [rows[i][k] * (1 - fi) + rows[min(i + 1, len(rows) - 1)][k] * fi for k in range(len(index_2))]
+        value = row[j] * (1 - fj) + row[min(j + 1, len(row) - 1)] * fj
+        best = value if best is None else min(best, value)
+    return best
+
+
+def read_pin_table(path):
+    pins = collections.defaultdict(dict)
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header != ["net", "instance", "pin", "cap_pf"]:
             raise CheckError(f"{path}: unexpected header {header}")
         for line in stream:
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 4:
                 raise CheckError(f"{path}: unread line {line.strip()}")
-            name, driver, slew, pin_cap = fields
-            nets[name.replace("\\", "")] = (driver.replace("\\", ""), float(slew) if slew else None, float(pin_cap))
-    return nets
+            net, instance, pin, cap = fields
+            pins[net.replace("\\", "")][(instance.replace("\\", ""), pin.replace("\\", ""))] = float(cap)
+    return pins
 
 
-def check_signals(args, units, tech_layers, vias, rules, limits, report, clock_rate):
+def net_connections(words):
+    """The ( instance pin ) pairs of a NETS statement, PIN for a port."""
+    pairs = []
+    index = 2
+    while index < len(words) and words[index] == "(":
+        pairs.append((words[index + 1].replace("\\", ""), words[index + 2].replace("\\", "")))
+        index += 4
+    return pairs
+
+
+def check_signals(args, units, tech_layers, vias, rules, limits, report, whole_report, clock_rate, detail):
     spefs = [read_spef_caps(path) for path in args.spef]
     activity = read_activity(f"{args.signoff}/activity/activity.tcl")
     table = read_net_table(args.nets)
+    pin_caps = read_pin_table(args.pins)
+    transitions = read_transitions(args.liberty, {cell for _, _, _, cell, _ in table.values() if cell})
+    cells = em_tree.read_cell_pins(args.cell_lef + args.macro_lef)
+    placed = em_tree.read_placements(def_statements, args.def_file)
+    ports = em_tree.read_port_shapes(def_statements, args.def_file)
     # The macros' unloaded outputs read 1 ps, which no cell drives
     macros = macro_instances(args.def_file, read_macro_sizes(args.macro_lef))
-    slews = [slew for driver, slew, pin_cap in table.values()
+    slews = [slew for driver, slew, pin_cap, _, _ in table.values()
              if slew and pin_cap > 0 and driver.rsplit(".", 1)[0] not in macros]
     if not slews:
         raise CheckError("no driver transition in the net table")
     shortest = min(slews)
 
+    def layer_weight(layer, width):
+        data = tech_layers.get(layer, {})
+        return data.get("area_cap", 0.0) * width + 2 * data.get("edge_cap", 0.0)
+
+    def pin_shapes(instance, pin):
+        if instance == "PIN":
+            if pin not in ports:
+                raise CheckError(f"port {pin} has no shape in the DEF")
+            return ports[pin]
+        if instance not in placed:
+            raise CheckError(f"instance {instance} is not placed")
+        master, origin, orient = placed[instance]
+        cell = cells.get(master)
+        if cell is None or cell["size"] is None:
+            raise CheckError(f"no LEF view of {master}")
+        return [(layer, em_tree.place_rect(rect, cell["size"], origin, orient, units))
+                for layer, rect in cell["pins"].get(pin, ())]
+
     counts = collections.Counter()
+    positions = collections.Counter()
     metals_of_vias = via_metals(vias, tech_layers)
     for words in def_statements(args.def_file, "NETS"):
         if words[0] != "-":
@@ -503,7 +630,7 @@ def check_signals(args, units, tech_layers, vias, rules, limits, report, clock_r
         widths = rules.get(rule.group(1), {}) if rule else {}
         if name not in table:
             raise CheckError(f"net {name} is not in the net table")
-        driver, slew, pin_cap = table[name]
+        driver, slew, pin_cap, cell, input_slew = table[name]
         if slew is None:
             slew = shortest
             counts["no transition"] += 1
@@ -513,50 +640,107 @@ def check_signals(args, units, tech_layers, vias, rules, limits, report, clock_r
             counts["no activity"] += 1
         if kind == "signal":
             rate *= GLITCH_FACTOR
-        wire_cap = max(spef[0].get(name, 0.0) for spef in spefs) + 2 * max(spef[1].get(name, 0.0) for spef in spefs)
-        charge = (wire_cap + pin_cap) * 1e-12 * SUPPLY_VOLTS
-        rms = charge * math.sqrt(4 * rate / (3 * slew * 1e-9)) * 1e3
-        average = charge * rate * 1e3
+        ground = max(spef[0].get(name, 0.0) for spef in spefs)
+        coupling = 2 * max(spef[1].get(name, 0.0) for spef in spefs)
+        wire_cap = ground + coupling
         if "ROUTED" not in words and "FIXED" not in words:
             counts["unrouted"] += 1
             continue
         counts[kind] += 1
 
-        narrowest = {}
-        fewest = {}
+        # Routing
+        wires = []
+        placed_vias = []
         start = next(i for i, word in enumerate(words) if word in ("ROUTED", "FIXED"))
         for item in route_tokens(words, start, metals_of_vias):
             if item[0] == "wire":
                 _, layer, p0, p1, width = item
-                if layer not in limits:
-                    counts[f"segments on {layer}"] += 1
-                    continue
+                if layer not in tech_layers or tech_layers[layer]["type"] != "ROUTING":
+                    raise CheckError(f"wire of {name} on unknown layer {layer}")
                 if width == "taper":
                     width_um = tech_layers[layer]["width"]
+                elif isinstance(width, tuple):
+                    if layer not in rules.get(width[1], {}):
+                        raise CheckError(f"taper rule {width[1]} of {name} has no width on {layer}")
+                    width_um = rules[width[1]][layer]
                 elif width:
                     width_um = width / units
                 else:
                     width_um = widths.get(layer, tech_layers[layer]["width"])
-                if layer not in narrowest or width_um < narrowest[layer][0]:
-                    narrowest[layer] = (width_um, p0)
+                wires.append((layer, p0, p1, width_um))
             elif item[0] == "via":
                 _, via_name, point = item
                 if via_name not in vias:
                     raise CheckError(f"via {via_name} on {name} has no definition")
                 layers, cuts = vias[via_name]
-                cut_layer = via_cut_layer(layers, tech_layers)
-                if cut_layer not in fewest or cuts < fewest[cut_layer][0]:
-                    fewest[cut_layer] = (cuts, via_name, point)
-        for layer, (width, point) in narrowest.items():
-            where = f"{name} {layer} w={width:g} at ({point[0] / units:.2f}, {point[1] / units:.2f})"
-            report.add(kind, name, layer, "rms", where, rms / width, limits[layer]["ac"])
-            report.add(kind, name, layer, "avg", where, average / width, limits[layer]["dc"])
-        for cut_layer, (cuts, via_name, point) in fewest.items():
-            share = ARRAY_SHARE if cuts > 1 else 1.0
-            where = f"{name} {via_name} x{cuts} at ({point[0] / units:.2f}, {point[1] / units:.2f})"
-            report.add(kind, name, cut_layer, "rms", where, rms / cuts * share, limits[cut_layer]["ac"])
-            report.add(kind, name, cut_layer, "avg", where, average / cuts * share, limits[cut_layer]["dc"])
+                metals = metals_of_vias[via_name]
+                if len(metals) != 2 or point is None:
+                    raise CheckError(f"via {via_name} on {name} is not read")
+                placed_vias.append((via_name, point, metals[0], metals[1], via_cut_layer(layers, tech_layers), cuts))
+
+        # Loads and the driver
+        pins = {}
+        net_pins = pin_caps.get(name, {})
+        for instance, pin in net_connections(words):
+            key = f"{instance}.{pin}" if instance != "PIN" else pin
+            pins[key] = (net_pins.get((instance, pin), 0.0), pin_shapes(instance, pin))
+        if driver and driver not in pins:
+            raise CheckError(f"driver {driver} of {name} is not among its connections")
+        whole = wire_cap + pin_cap
+        # Coupling is not placed along the net, so every element takes all of it
+        leftover = max(0.0, whole - wire_cap - sum(cap for key, (cap, _) in pins.items() if key != driver))
+        elements, summary, _ = em_tree.build_tree(wires, placed_vias, pins, driver or None, ground,
+                                                  coupling + leftover, layer_weight, units)
+        driver_tables = transitions.get((cell, driver.rsplit(".", 1)[-1])) if cell else None
+        if driver_tables is None:
+            counts["drivers without a transition table"] += 1
+        if not summary["rooted"]:
+            counts["driver not on the tree"] += 1
+        if summary["unattached"]:
+            counts["pins not on the tree"] += len(summary["unattached"])
+        if summary["loops"]:
+            counts["nets with loops"] += 1
+        if summary["through_pins"]:
+            counts["nets routed through a pin"] += 1
+
+        # Currents
+        scale = SUPPLY_VOLTS * 1e-12 * 1e3
+        whole_factor = math.sqrt(4 * rate / (3 * slew * 1e-9))
+        for element in elements:
+            if element.layer not in limits:
+                continue
+            charge = whole if element.whole else element.charge
+            # A branch charged from the driver's pin may see a faster edge
+            # than the whole net's, as fast as the driver into its own load
+            edge = slew
+            if not element.whole and driver_tables:
+                edge = min(slew, max(0.001, fastest_transition(driver_tables, input_slew or 0.0, charge)))
+            rms_factor = math.sqrt(4 * rate / (3 * edge * 1e-9))
+            positions[element.position] += 1
+            x, y = element.p0[1:]
+            x1, y1 = element.p1[1:]
+            if element.kind == "wire":
+                where = (f"{name} {element.layer} w={element.width:g} at ({x / units:.2f}, {y / units:.2f}) "
+                         f"{element.position}")
+                divisor = element.width
+            else:
+                where = (f"{name} {element.name} x{element.width} at ({x / units:.2f}, {y / units:.2f}) "
+                         f"{element.position}")
+                divisor = element.width / (ARRAY_SHARE if element.width > 1 else 1.0)
+            for measure, factor, factor_whole in (("rms", rms_factor, whole_factor), ("avg", rate, rate)):
+                limit = limits[element.layer]["ac" if measure == "rms" else "dc"]
+                value = charge * scale * factor / divisor
+                value_whole = whole * scale * factor_whole / divisor
+                report.add(kind, name, element.layer, measure, where, value, limit)
+                whole_report.add(kind, name, element.layer, measure, where, value_whole, limit)
+                if detail and max(value_whole, value) > limit:
+                    detail.write(f"{name}\t{kind}\t{element.kind}\t{element.layer}\t{element.name}\t"
+                                 f"{element.width:g}\t{x / units:.3f}\t{y / units:.3f}\t{x1 / units:.3f}\t"
+                                 f"{y1 / units:.3f}\t{element.position}\t"
+                                 f"{measure}\t{limit:.4f}\t{value_whole:.4f}\t{value:.4f}\t"
+                                 f"{value_whole / limit * 100:.1f}\t{value / limit * 100:.1f}\n")
     report.note("nets: " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items())))
+    report.note("judged elements by position: " + ", ".join(f"{key} {value}" for key, value in sorted(positions.items())))
     report.note(f"shortest cell output transition at the fast corner {shortest * 1e3:.1f} ps")
     if counts["clock"] == 0 or counts["signal"] == 0:
         raise CheckError("no clock or no signal net read from the DEF")
@@ -566,23 +750,34 @@ def check_signals(args, units, tech_layers, vias, rules, limits, report, clock_r
 # Report
 
 class Report:
-    def __init__(self):
+    def __init__(self, keep_failures=True):
         self.worst = {}
         self.failures = []
         self.notes = []
+        self.keep_failures = keep_failures
 
     def add(self, kind, item, layer, measure, where, value, limit):
         use = value / limit
         key = (kind, layer, measure)
         if key not in self.worst or use > self.worst[key][0]:
             self.worst[key] = (use, value, limit, where)
-        if use > 1.0:
+        if use > 1.0 and self.keep_failures:
             self.failures.append((use, kind, item, layer, measure, value, limit, where))
 
     def note(self, text):
         self.notes.append(text)
 
-    def write(self, stream, limits, open_rows, layout):
+    def table(self, stream, units):
+        n1 = derating(EXPONENT) / derating(1.0)
+        kit = derating(EXPONENT)
+        print(f"{'class':7} {'layer':6} {'measure':7} {'value':>9} {'limit':>9} {'unit':7} {'use':>7} {'margin':>7} "
+              f"{'use n=1':>7} {'use 90C':>7}  worst item", file=stream)
+        for (kind, layer, measure), (use, value, limit, where) in sorted(self.worst.items()):
+            print(f"{kind:7} {layer:6} {measure:7} {value:9.4f} {limit:9.4f} {units[layer]:7} {use * 100:6.1f}% "
+                  f"{(1 - use) * 100:6.1f}% {use * n1 * 100:6.1f}% {use * kit * 100:6.1f}%  {where}", file=stream)
+        print(file=stream)
+
+    def write(self, stream, limits, open_rows, layout, whole=None):
         n1 = derating(EXPONENT) / derating(1.0)
         units = {name: limit["unit"] for name, limit in limits.items()}
         print(f"EM at 100 C: Ea {ACTIVATION_EV} eV, n {EXPONENT:g}, factor {derating(EXPONENT):.4f} "
@@ -593,17 +788,15 @@ class Report:
         print(file=stream)
         # The last use columns read the value against the limit at n = 1 and
         # against the kit's own 90 C figure, for reading only
-        kit = derating(EXPONENT)
-        print(f"{'class':7} {'layer':6} {'measure':7} {'value':>9} {'limit':>9} {'unit':7} {'use':>7} {'margin':>7} "
-              f"{'use n=1':>7} {'use 90C':>7}  worst item", file=stream)
-        for (kind, layer, measure), (use, value, limit, where) in sorted(self.worst.items()):
-            print(f"{kind:7} {layer:6} {measure:7} {value:9.4f} {limit:9.4f} {units[layer]:7} {use * 100:6.1f}% "
-                  f"{(1 - use) * 100:6.1f}% {use * n1 * 100:6.1f}% {use * kit * 100:6.1f}%  {where}", file=stream)
-        print(file=stream)
+        self.table(stream, units)
+        if whole is not None:
+            print("For comparison, every signal and clock element charged with its whole net:", file=stream)
+            whole.table(stream, units)
 
         # Items over their limits, each either listed as open or failing
         kit = derating(EXPONENT)
-        listed = [row for row in open_rows if fnmatch.fnmatchcase(layout, row[0])]
+        listed = [row for row in open_rows
+                  if any(fnmatch.fnmatchcase(layout, pattern) for pattern in row[0].split(","))]
         used = set()
         unlisted = 0
         self.failures.sort(reverse=True)
@@ -658,6 +851,10 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off output folder with ir and activity")
     parser.add_argument("--spef", action="append", required=True, help="fast and slow corner parasitics")
     parser.add_argument("--nets", required=True, help="net table from em_nets.tcl")
+    parser.add_argument("--pins", required=True, help="load table from em_nets.tcl")
+    parser.add_argument("--cell-lef", action="append", default=[], help="standard cell LEF, for pin shapes")
+    parser.add_argument("--liberty", required=True, help="fast corner Liberty, for the drivers' transitions")
+    parser.add_argument("--detail", help="every element over its limit with its whole net's charge")
     parser.add_argument("--supply", action="append", default=[])
     parser.add_argument("--clock-rate", type=float, default=2 / CORE_PERIOD_S)
     parser.add_argument("--pending", help="open rows em:LAYOUT:ITEM")
@@ -671,18 +868,27 @@ def main():
         units, vias, rules = read_def(args.def_file, tech_vias, tech_layers)
         open_rows = read_open_rows(args.pending)
         report = Report()
-        shortest = check_signals(args, units, tech_layers, vias, rules, limits, report, args.clock_rate)
+        whole = Report(keep_failures=False)
+        detail = open(args.detail, "w") if args.detail else None
+        if detail:
+            detail.write("net\tclass\tkind\tlayer\tname\twidth_or_cuts\tx\ty\tx1\ty1\tposition\tmeasure\tlimit\t"
+                         "whole\tdownstream\twhole_use\tdownstream_use\n")
+        shortest = check_signals(args, units, tech_layers, vias, rules, limits, report, whole, args.clock_rate,
+                                 detail)
+        if detail:
+            detail.close()
         if not args.supply:
             raise CheckError("no supply net named")
         check_supply(args, units, tech_layers, vias, limits, report, shortest * 1e-9)
-    except (CheckError, OSError, ValueError, KeyError, StopIteration, ZeroDivisionError) as error:
+    except (CheckError, em_tree.TreeError, OSError, ValueError, KeyError, StopIteration,
+            ZeroDivisionError) as error:
         with open(args.report, "w") as stream:
             print(f"FAIL: the check could not run: {error}", file=stream)
         print(f"FAIL: the check could not run: {error}")
         return 1
 
     with open(args.report, "w") as stream:
-        verdict = report.write(stream, limits, open_rows, args.layout)
+        verdict = report.write(stream, limits, open_rows, args.layout, whole)
     with open(args.report) as stream:
         sys.stdout.write(stream.read())
     return 1 if verdict == "FAIL" else 0

@@ -74,14 +74,16 @@ own-check-em:
 	@$(OWN_RUN) em "$(OWN_LIMIT_em)" bash -c '\
 	    set -e; mkdir -p $(OWN_DIR)/em; \
 	    env $(PNR_ENV) PNR_DIR=$(OWN_DIR)/em CORNERS=fast DESIGN_DB=$(OWN_LAYOUT)/final/coreg.odb \
-	        EM_SPEF=$(OWN_SIGNOFF)/parasitics/ff_n40C_1v95.spef EM_NETS=$(OWN_DIR)/em/nets.tsv \
+	        EM_SPEF=$(OWN_SIGNOFF)/parasitics/ff_n40C_1v95.spef EM_NETS=$(OWN_DIR)/em/nets.tsv EM_PINS=$(OWN_DIR)/em/pins.tsv \
 	        $(PNR) scripts/em_nets.tcl >$(OWN_DIR)/em/nets.log 2>&1 || { tail -20 $(OWN_DIR)/em/nets.log; exit 1; }; \
 	    python3 scripts/check_em.py --tech-lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	        --macro-lef $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-	        --def $(OWN_DEF) --signoff $(OWN_SIGNOFF) --nets $(OWN_DIR)/em/nets.tsv \
+	        --cell-lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	        --liberty $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	        --def $(OWN_DEF) --signoff $(OWN_SIGNOFF) --nets $(OWN_DIR)/em/nets.tsv --pins $(OWN_DIR)/em/pins.tsv \
 	        --spef $(OWN_SIGNOFF)/parasitics/ff_n40C_1v95.spef --spef $(OWN_SIGNOFF)/parasitics/ss_100C_1v60.spef \
 	        --supply VDD --supply VSS $(if $(wildcard signoff/pending),--pending signoff/pending) --layout $(OWN_EM_LAYOUT) \
-	        --report $(OWN_DIR)/em/report.txt'
+	        --report $(OWN_DIR)/em/report.txt --detail $(OWN_DIR)/em/detail.tsv'
 
 # Each check against good and bad inputs: small stand-ins here, the
 # routed layout below

@@ -13,6 +13,8 @@ COMPONENTS 2 ;
     - u1 sky130_fd_sc_hd__buf_1 + PLACED ( 1000 1000 ) N ;
     - ckbuf sky130_fd_sc_hd__clkbuf_4 + PLACED ( 1000 5000 ) N ;
 END COMPONENTS
+PINS 0 ;
+END PINS
 SPECIALNETS 1 ;
     - VDD ( * VPWR ) + USE POWER
       + ROUTED met1 480 + SHAPE FOLLOWPIN ( 0 2720 ) ( 20000 2720 )
