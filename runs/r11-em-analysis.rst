@@ -85,10 +85,12 @@ analysis sets the goal nets_rerouted to 2, with cells added, removed,
 resized and moved at 0. (We first wrote 0, counting signal nets only, and
 sign-off counts the supply nets too; run r12 says so.)
 
-The clock and signal items are not changed. The kit's vias have a single
-cut, so the router cannot give a net a second one, and a slower edge or a
-split net is a cell change. A second cut drawn by hand at each of these
-vias was not attempted. Each net is listed in ``signoff/pending`` with its
+The clock and signal items are not changed. We wrote here that the kit's
+vias have a single cut, so that the router cannot give a net a second
+one. That was wrong: the technology LEF has a VIARULE ... GENERATE entry
+beside every via, and a generated via may have several cuts (run r14). A
+slower edge or a split net is a cell change. A second cut at each of
+these vias was not attempted in this release. Each net is listed in ``signoff/pending`` with its
 figure, and the check reports it as open on all three layouts.
 
 Before the rows were written the check ended::

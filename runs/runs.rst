@@ -42,6 +42,10 @@ r13-release-1.2              SIGNOFF PASS,    +0.768   0        +0.078  --      
                              --release
                              (release 1.2
                              config)
+r14-em-tree                  EM check on      --       --       --      --                   --              562,580
+                             release 1.2,
+                             charge along
+                             the tree
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
