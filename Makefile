@@ -75,6 +75,9 @@ include eco/eco.mk
 # Release 1.2, the electromigration fix on the release 1.1 layout
 include em/em.mk
 
+# Release 1.3, more cuts and wider wires on the release 1.2 layout
+include em/cuts.mk
+
 # Equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_DIR)/coreg.v
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
@@ -159,8 +162,9 @@ signoff-function:
 signoff-early: pnr-place
 	signoff run signoff/coreg.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
-# The whole sign-off of release 1.0, of the release 1.1 ECO and of the
-# release 1.2 fix, each followed by the project's own checks on its layout.
+# The whole sign-off of release 1.0, of the release 1.1 ECO, of the release
+# 1.2 fix and of release 1.3, each followed by the project's own checks on
+# its layout.
 # Every step runs whatever the verdicts before it were, and the target
 # fails if any fails.
 signoff: lib synth eco-synth eco-cone $(SIGNOFF_FLOW_TARGETS)
@@ -171,6 +175,8 @@ signoff: lib synth eco-synth eco-cone $(SIGNOFF_FLOW_TARGETS)
 	$(MAKE) eco-own-checks || status=1; \
 	signoff run signoff/coreg_em.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) em-own-checks || status=1; \
+	signoff run signoff/coreg_cuts.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) cuts-own-checks || status=1; \
 	exit $$status
 
 # Continuous integration

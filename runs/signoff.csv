@@ -13,6 +13,20 @@ coreg,setup_slack_ns,0.768199
 coreg,synth_cells,36518
 coreg,timed_endpoints,32324
 coreg,wire_length_um,2.73876e+06
+coreg_cuts,bench_line_cycles,272
+coreg_cuts,cell_area_um2,562580
+coreg_cuts,core_area_um2,5.13902e+06
+coreg_cuts,die_area_um2,5.23772e+06
+coreg_cuts,excepted_endpoints,1548
+coreg_cuts,exceptions,10
+coreg_cuts,hold_slack_ns,0.078591
+coreg_cuts,max_delays_ns,36
+coreg_cuts,period_ns,12
+coreg_cuts,power_mw,102.921
+coreg_cuts,setup_slack_ns,0.767518
+coreg_cuts,synth_cells,36161
+coreg_cuts,timed_endpoints,32324
+coreg_cuts,wire_length_um,2.74199e+06
 coreg_eco,bench_line_cycles,272
 coreg_eco,cell_area_um2,562580
 coreg_eco,core_area_um2,5.13902e+06
