@@ -147,9 +147,8 @@ below. The chip team should note three things.
   that fed them from the die's edges alone must judge them at its level.
 * 47 clock nets and 2 signal nets exceed the derated RMS limits at their
   single via cuts, at up to 163% of the limit and 98% of the kit's own
-  90 C figure. They are open items, listed with their figures in the
-  pending list. The kit's vias have one cut, and a second cut or a slower
-  driver was not made in this release.
+  90 C figure. They are open items in this release, listed with their
+  figures in the pending list. Release 1.3 gives most of them more cuts.
 
 =================== ======================== ========== ========== ==========
 Class               Worst item               Release    Release    Use at n=1
@@ -163,6 +162,73 @@ clock, RMS          via                      163.2%     163.2%     272.8%
 signal, DC          via                      19.6%      19.6%      32.7%
 signal, RMS         via                      134.7%     134.7%     225.1%
 =================== ======================== ========== ========== ==========
+
+Release 1.3
+===========
+
+Release 1.3 changes signal and clock wiring at the drivers of the 49 nets
+that release 1.2 left over their EM limits, on metal alone (runs r14 and
+r15). 64 single cuts became generated vias of two or three cuts (9 mcon
+cuts on a driver's pin, whose li1 holds both, and 55 M1M2_PR cuts), and 9
+met1 and met2 pieces were widened to 0.17 and 0.18 um, on 44 nets. No cell
+moved and no other net changed. ``make handoff`` writes the release 1.3
+views into ``build/handoff_1.3``.
+
+Compared with release 1.2's folder, the chip sees these changes:
+
+=================================== =========================================
+Views                               Change
+=================================== =========================================
+coreg.lef, both netlists, scan DEF, none (equal files)
+chain list, both SDC files, cell
+lists
+GDS, DEF, database                  the new vias (their definitions in the
+                                    DEF's VIAS section) and the rule
+                                    EM_WIDE for the wider pieces
+SPEF, three corners                 the 44 nets' own wiring
+timing views, three corners         within 1 ps (setup at ss 0.768 to
+                                    0.768 ns, hold at ff 0.078 to 0.079 ns)
+=================================== =========================================
+
+Nine items have no room for a second cut: 7 M1M2_PR cuts and 2 mcon cuts
+on 8 nets, at 101.7% to 147.7% of their limits and 88% of the kit's own
+90 C figure at most. The neighbouring wires of other nets, or a driver pin
+too small for two cuts, leave no space on either side. Each stays in the
+pending list under ``em:coreg_cuts:NET`` with its figure. A slower or
+split driver would fix them, which is a cell change.
+
+Electromigration in release 1.3
+-------------------------------
+
+The check now charges each wire and via with what lies beyond it on its
+net (specification, section Electromigration), which is exact at the
+driver and below the whole-net charge elsewhere. Worst items of each class
+against the 100 C limits, both releases read with that method:
+
+=================== ======================== ========== ========== ==========
+Class               Worst item               Release    Release    Use at n=1
+                                             1.2        1.3        (1.3)
+=================== ======================== ========== ========== ==========
+supply, DC          via4 at a macro feed     74.1%      74.1%      123.9%
+supply, RMS bound   via, met1 to met2 stack  58.5%      58.5%      97.7%
+clock, RMS          via (M1M2_PR)            163.2%     147.7%     246.9%
+                                                        (open)
+clock, RMS          mcon                     131.5%     101.7%     170.0%
+                                                        (open)
+clock, RMS          met1                     114.0%     94.1%      157.3%
+clock, RMS          met2                     120.7%     98.0%      163.8%
+clock, RMS          via2                     98.6%      98.5%      164.6%
+clock, DC           via                      31.9%      26.8%      44.8%
+signal, RMS         via (M1M2_PR)            134.1%     127.2%     212.6%
+                                                        (open)
+signal, RMS         mcon                     108.5%     107.9%     180.4%
+                                                        (open)
+signal, RMS         met1                     99.6%      99.1%      165.6%
+=================== ======================== ========== ========== ==========
+
+Every cut and wire that the fix touched is at 94.1% of its limit at most
+(the widened met1 piece at the driver of clknet_2_0_0_core_clk).
+Items over their limits fell from 83 to the 9 listed above.
 
 Clocks
 ======

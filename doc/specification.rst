@@ -37,6 +37,10 @@ applies to a copy, and an ECO on the routed release 1.0 layout (run r09).
 Release 1.2 changes the supply grid only: each macro feed gets three via4
 cuts, for the electromigration limits below (run r12). Its logic is
 release 1.1's.
+
+Release 1.3 changes wiring at the drivers of the nets that were over those
+limits: single cuts become vias of two or three cuts, and a few met1 and
+met2 pieces are drawn wider (run r15). Its logic is release 1.1's.
 The reference model has no register file, so it is unchanged.
 
 Normal operation
