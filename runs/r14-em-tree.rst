@@ -71,8 +71,48 @@ and with the whole net, where the same cut on clknet_6_6__f__1333_ reads
     clock   met1   rms        4.4055    3.6491 mA/um    120.7%  -20.7%  201.8%   72.2%  clknet_6_6__f__1333_ met1 w=0.14 at (1566.07, 99.11) branch
 
 The other classes (met3, met4, via2, via3, and every average) are under
-their limits with either charge, and their worst figures move by at most
-a few points (clock met3 RMS 23.1% whole, 22.5% beyond). Net by net:
+their limits with either charge. Every class's worst use, whole net and
+charge beyond:
+
+======= ====== ======= ========== =============
+Class   Layer  Measure Whole net  Charge beyond
+======= ====== ======= ========== =============
+clock   mcon   avg     25.7%      25.7%
+clock   mcon   rms     131.5%     131.5%
+clock   met1   avg     23.6%      23.6%
+clock   met1   rms     120.7%     114.0%
+clock   met2   avg     23.6%      23.6%
+clock   met2   rms     120.7%     120.7%
+clock   met3   avg     4.5%       3.9%
+clock   met3   rms     23.1%      22.5%
+clock   met4   avg     4.5%       3.8%
+clock   met4   rms     23.1%      22.4%
+clock   via    avg     31.9%      31.9%
+clock   via    rms     163.2%     163.2%
+clock   via2   avg     19.3%      16.5%
+clock   via2   rms     98.6%      98.6%
+clock   via3   avg     19.3%      16.4%
+clock   via3   rms     98.0%      95.2%
+signal  mcon   avg     15.8%      15.8%
+signal  mcon   rms     108.5%     108.5%
+signal  met1   avg     14.5%      14.5%
+signal  met1   rms     99.6%      99.6%
+signal  met2   avg     14.5%      14.4%
+signal  met2   rms     99.6%      99.2%
+signal  met3   avg     2.8%       2.7%
+signal  met3   rms     19.0%      18.3%
+signal  met4   avg     2.8%       2.7%
+signal  met4   rms     19.0%      18.2%
+signal  via    avg     19.6%      19.5%
+signal  via    rms     134.7%     134.1%
+signal  via2   avg     11.8%      11.3%
+signal  via2   rms     81.4%      78.1%
+signal  via3   avg     11.8%      11.3%
+signal  via3   rms     80.9%      77.4%
+======= ====== ======= ========== =============
+
+The worst item of a class is at the driver, where both charges agree, so
+most figures do not move. Net by net:
 
 ====================== ====== ========================================= ==============================================================================================================================================================================================================================================================================
 Net                    Class  Over, whole-net charge                    Over, charge beyond
