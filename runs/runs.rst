@@ -49,6 +49,10 @@ r14-em-tree                  EM check on      --       --       --      --      
 r15-cuts-1.3                 SIGNOFF PASS     +0.768   0        +0.079  --                   deck 0          562,580
                              (release 1.3
                              config)
+r16-release-1.3              SIGNOFF PASS,    +0.768   0        +0.079  --                   deck 0          562,580
+                             --release
+                             (release 1.3
+                             config)
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
