@@ -11,13 +11,13 @@ specification.
 Ports
 =====
 
-================= ===== ====== ========= ==================================================
+================= ===== ====== ========= ==========================================================
 Port              Width Dir    Clock     Use
-================= ===== ====== ========= ==================================================
+================= ===== ====== ========= ==========================================================
 core_clk          1     in               datapath clock, 12.0 ns
 cfg_clk           1     in               register clock, 24.0 ns, rises with core_clk
-core_rst_n        1     in     async     core domain reset, active low, 4 cycles at least
-cfg_rst_n         1     in     async     register domain reset, active low, 4 cycles at least
+core_rst_n        1     in     async     core domain reset, active low, at least 4 core_clk cycles
+cfg_rst_n         1     in     async     cfg domain reset, active low, at least 4 cfg_clk cycles
 s_axis_tdata      32    in     core_clk  input sample, imaginary part 31:16, real part 15:0
 s_axis_tvalid     1     in     core_clk  AXI4-Stream valid
 s_axis_tready     1     out    core_clk  AXI4-Stream ready
@@ -49,17 +49,60 @@ scan_en           1     in     both      shift enable, 0 in func
 scan_mode         1     in     both      scan mode, 0 in func
 scan_in           8     in     both      chain inputs
 scan_out          8     out    both      chain outputs
-================= ===== ====== ========= ==================================================
+================= ===== ====== ========= ==========================================================
 
 Both streams follow AXI4-Stream: a transfer happens at a rising edge of
 core_clk where valid and ready are both high. The engine never withdraws
 m_axis_tvalid or changes m_axis_tdata before the transfer, and expects the
-same of the source on s_axis. The AXI4-Lite slave takes one write and one
-read at a time. AWADDR and WDATA may arrive in either order or together, and
-a write is presented from the first cycle in which both are valid. Two
-accesses are to the same address when they select the same register (bits
-15:2 equal). Whether an access answers SLVERR depends on its address and the
-state of the engine only, never on WSTRB or WDATA.
+same of the source on s_axis.
+
+AXI4-Lite port
+==============
+
+The slave serves one access at a time, a write or a read. AWADDR and WDATA
+may arrive in either order or together, and a write is presented from the
+first cycle in which both are valid. A read is presented from the first
+cycle in which ARVALID is high. Two accesses are to the same address when
+they select the same register (bits 15:2 equal). Whether an access answers
+SLVERR depends on its address and the state of the engine only, never on
+WSTRB or WDATA.
+
+Cycle counts on this port are in cfg_clk cycles. We number the rising edges
+of cfg_clk from the one at which the access is first presented (edge 0),
+and call a signal high at an edge when it is high just before that edge,
+where the other side samples it. On an idle port, which has no access in
+service and no response of the same kind waiting, the ready outputs are high
+at edge 1, where the handshake takes place, and the response is valid from
+the edge given below.
+
+=============================================== ========= ==============
+Access (read or write)                          Handshake Response valid
+=============================================== ========= ==============
+Register, or an address that is not listed      edge 1    edge 3
+Table word while IDLE is 0 or CORE_RESET is 1   edge 1    edge 3
+Table word while IDLE is 1                      edge 1    edge 6
+=============================================== ========= ==============
+
+A table access that a core reset cuts short answers SLVERR no later than
+edge 6.
+
+For example, firmware that writes TILE_LINES with BREADY high sees AWREADY
+and WREADY at edge 1 and BVALID at edge 3, and can present its next write
+right after that edge.
+
+An access presented while another one is in service waits until that one
+has been answered. A write waits at most 2 cycles behind a register access
+and 5 cycles behind a table access, so with BREADY high BVALID follows the
+presentation of a write by at most 8 cycles for a register and 11 cycles for
+a table word. While a write response is left waiting with BREADY low, no
+further write is taken, and there is no bound.
+
+Because one access is served at a time, BVALID and RVALID never rise at the
+same edge. A write and a read presented at the same edge are served write
+first: the write is taken at edge 1 and answered at edge 3, and the read is
+taken at edge 4 and answered at edge 6. Once both responses are waiting,
+each is held on its own channel until it is taken, and the master can take
+them in either order or at the same edge.
 
 Registers
 =========
@@ -119,6 +162,14 @@ STATUS bits:
   with the reset. While CORE_RESET is 1, IDLE reads 0, so STATUS reads 0x8.
   Out of reset and idle, STATUS reads 0x1.
 
+A read samples STATUS at the edge after its AR handshake (edge 2, counted
+as under AXI4-Lite port), which is also the edge that raises RVALID for the
+master to see at edge 3. The value includes every change that STATUS shows
+before that edge, and none that happens at it or later. For example, when
+the second core_clk edge after core_rst_n falls lies between the handshake
+edge and the sampling edge, the read returns 0x8. When it coincides with the
+sampling edge, the read still returns 0x1.
+
 STICKY bits are set by the events named in the specification and cleared by
 writing 1, by a core reset and by a cfg reset.
 
@@ -145,16 +196,17 @@ A write to ID or STATUS while CORE_RESET is   SLVERR, nothing changes, as at any
 1 or while PENDING is 1                       time. STATUS reads as before the write
                                               (0x8 during a core reset).
 A write response (SLVERR included) while      BVALID and BRESP stay unchanged until the
-BREADY is low                                 response is taken or a cfg reset drops it.
-                                              No further write is accepted meanwhile. A
-                                              read is accepted and answered, and returns
-                                              values before any write still waiting. A
-                                              core reset does not affect the response.
+BREADY is low                                 response is taken or a cfg reset drops it
+                                              (see Resets). No further write is accepted
+                                              meanwhile. A read is accepted and
+                                              answered, and returns values before any
+                                              write still waiting. A core reset does not
+                                              affect the response.
 A read response while RREADY is low           RVALID, RRESP and RDATA stay unchanged
                                               until the response is taken or a cfg reset
-                                              drops it. No further read is accepted
-                                              meanwhile. A write is accepted and
-                                              answered.
+                                              drops it (see Resets). No further read is
+                                              accepted meanwhile. A write is accepted
+                                              and answered.
 A write to the tile set while PENDING is 1    SLVERR, the register is unchanged. Wait for
                                               PENDING to clear before writing the next set.
 A write of 1 to COMMIT while PENDING is 1     OKAY, no effect (the set stays committed
@@ -164,6 +216,11 @@ A table access (read or write) while IDLE is  SLVERR, reads 0, the table is unch
 A table access outstanding when the core      SLVERR. It is never performed after the
 enters reset                                  reset. A write that reached the macro before
                                               the reset took hold keeps its new value.
+A table access taken and not yet answered     No response. A read leaves the table
+when a cfg reset asserts                      unchanged. A write that reached the macro
+                                              before the reset took hold keeps its new
+                                              value, otherwise the word keeps its old
+                                              one. Nothing is performed after the reset.
 A COMMIT write while CORE_RESET is 1          SLVERR, nothing is committed.
 A table access in the first cfg_clk cycle     Performed as usual.
 in which CORE_RESET reads 0
@@ -183,9 +240,54 @@ A cfg reset alone, mid-tile                   The registers take their reset val
                                               tile in progress completes unchanged, and
                                               the tables are kept. The next tile waits
                                               for a new commit.
-An access in the first cycle after a cfg      Served normally.
-reset ends
+An access presented while cfg_rst_n is low    Waits, and is then taken and served as on
+or just after it rises                        an idle port (Resets gives the edges).
 ============================================= ===========================================
+
+Resets
+======
+
+core_rst_n and cfg_rst_n may change at any time relative to the clocks,
+which is why the port table calls them asynchronous. Each goes through a
+two-stage synchronizer in its own domain that asserts and releases on a
+rising edge of that domain's clock. A reset therefore takes effect when the
+synchronizer's output changes, two edges after the port, and not when the
+port changes. A port reset must stay low for at least 4 cycles of its own
+clock with both clocks running: 4 core_clk cycles (48 ns) for core_rst_n and
+4 cfg_clk cycles (96 ns) for cfg_rst_n. The effect of a core reset on STATUS
+is given under STATUS bits.
+
+For a cfg reset we count the cfg_clk rising edges after cfg_rst_n falls,
+and again after it rises:
+
+============= =================================================================
+Edge          Register port
+============= =================================================================
+1 after fall  Works as usual. A waiting response can still be taken.
+2 after fall  Works as usual. Just after this edge the synchronizer asserts,
+              AWREADY, WREADY, ARREADY, BVALID and RVALID go low, and every
+              waiting response is dropped.
+3 after fall  All five outputs are low, and stay low through the reset.
+2 after rise  Just after this edge the synchronizer releases.
+3 after rise  The outputs are still low. The cycle that ends here is the first
+              cycle after the reset.
+4 after rise  An access presented by edge 3 (during the reset, or held valid
+              through it) is taken here, with its ready high.
+6 after rise  The response to a register access taken at edge 4 is valid.
+============= =================================================================
+
+An access taken before the synchronizer asserts and not yet answered is
+dropped without a response, and no response from before the reset is given
+afterwards. The first response after a cfg reset belongs to the first access
+taken after it. A register write is lost with the reset anyway, since every
+register returns to its reset value.
+
+cfg_rst_n is timed only to reach its synchronizer within one cfg_clk
+period, so it can change close to an edge. If it changes too close before
+edge 1 for the first stage to settle, every event in the table can come one
+edge later. Firmware can still count on a waiting response being gone by
+edge 4 after the fall, and on a waiting access being taken by edge 5 after
+the rise.
 
 Table words
 ===========
