@@ -78,6 +78,9 @@ include em/em.mk
 # Release 1.3, more cuts and wider wires on the release 1.2 layout
 include em/cuts.mk
 
+# Release 2.0, release 1.1's netlist laid out again
+include layout2/layout2.mk
+
 # Equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_DIR)/coreg.v
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
@@ -150,7 +153,7 @@ test: lib
 
 # Sign-off, after the layout stages of flow/flow.mk where it is present
 SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final handoff eco-final eco-handoff em-final em-handoff \
-                          cuts-final cuts-handoff)
+                          cuts-final cuts-handoff layout2-final layout2-gate layout2-handoff)
 SIGNOFF_JOBS ?= 6
 
 signoff-design:
@@ -163,20 +166,26 @@ signoff-early: pnr-place
 	signoff run signoff/coreg.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
 # The whole sign-off of release 1.0, of the release 1.1 ECO, of the release
-# 1.2 fix and of release 1.3, each followed by the project's own checks on
-# its layout.
+# 1.2 fix, of release 1.3 and of release 2.0, each followed by the
+# project's own checks on its layout. The sign-off runs go one at a time,
+# and each layout's own checks run beside the next one's sign-off.
 # Every step runs whatever the verdicts before it were, and the target
 # fails if any fails.
+SIGNOFF_RELEASES := coreg:own-checks coreg_eco:eco-own-checks coreg_em:em-own-checks \
+                    coreg_cuts:cuts-own-checks coreg_v2:layout2-own-checks
+
 signoff: lib synth eco-synth eco-cone $(SIGNOFF_FLOW_TARGETS)
-	status=0; \
-	signoff run signoff/coreg.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	signoff run signoff/coreg_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	signoff run signoff/coreg_em.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) em-own-checks || status=1; \
-	signoff run signoff/coreg_cuts.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) cuts-own-checks || status=1; \
+	@mkdir -p $(BUILD)/signoff_logs
+	status=0; checks=""; \
+	for release in $(SIGNOFF_RELEASES); do \
+	    config=$${release%%:*}; target=$${release#*:}; \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	    $(MAKE) --no-print-directory $$target >$(BUILD)/signoff_logs/$$target.log 2>&1 & checks="$$checks $$!:$$target"; \
+	done; \
+	for check in $$checks; do \
+	    wait $${check%%:*} || status=1; \
+	    echo "== $${check#*:}"; tail -n 12 $(BUILD)/signoff_logs/$${check#*:}.log; \
+	done; \
 	exit $$status
 
 # Continuous integration
@@ -197,6 +206,7 @@ ci:
 	$(call ci_step,equivalence of the placed netlist,$(MAKE) --no-print-directory equiv-place)
 	$(call ci_step,early sign-off,$(MAKE) --no-print-directory signoff-early)
 	$(call ci_step,floorplan and scan check,$(MAKE) --no-print-directory pnr-check)
+	$(call ci_step,release 2.0 layout to placement and early sign-off,$(MAKE) --no-print-directory layout2-early)
 
 clean-stamps:
 	rm -f $(BUILD)/*/.stamp-*

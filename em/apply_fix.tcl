@@ -52,6 +52,9 @@ foreach line $lines {
     define_via {
       lassign [lrange $words 1 end] name rule_name cut_x cut_y space_x space_y \
         bottom cut top bottom_x bottom_y top_x top_y rows columns origin_x origin_y
+      # A generated via's name gives all its parameters, so one that an
+      # earlier edit of the same database defined is used as it is
+      if {[$block findVia $name] ne "NULL"} continue
       set via [odb::dbVia_create $block $name]
       set params [odb::new_dbViaParams]
       $params setXCutSize $cut_x

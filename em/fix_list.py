@@ -5,7 +5,7 @@ import csv
 import sys
 
 
-def main(detail_path, nets_path, out_path, source):
+def main(detail_path, nets_path, out_path, source, above="100"):
     drivers = {}
     with open(nets_path) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
@@ -14,7 +14,7 @@ def main(detail_path, nets_path, out_path, source):
     with open(detail_path) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
             use = float(row["downstream_use"])
-            if use <= 100:
+            if use <= float(above):
                 continue
             key = (row["net"], row["kind"], row["layer"], row["x"], row["y"], row["x1"], row["y1"])
             if key not in worst or use > float(worst[key]["use"]):
@@ -27,8 +27,8 @@ def main(detail_path, nets_path, out_path, source):
             row = worst[key]
             values = dict(row, driver=drivers.get(row["net"], ""), width=row["width_or_cuts"])
             stream.write("\t".join(values[column] for column in columns) + "\n")
-    print(f"{len(worst)} elements over their limits on {len({key[0] for key in worst})} nets")
+    print(f"{len(worst)} elements over {above}% of their limits on {len({key[0] for key in worst})} nets")
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:5])
+    main(*sys.argv[1:6])

@@ -577,9 +577,11 @@ def main():
                 via_name = (f"em_{rule['rule']}_{rows_count}x{columns}_{origin[0]}_{origin[1]}_"
                             + "_".join(str(round(v * units)) for v in lower + upper)).replace("-", "m")
                 words_via[1] = via_name
-                new_vias[via_name] = (" ".join(words_via), [
-                    rule["rule"], cut, cut, pitch - cut, pitch - cut, *rule["layers"],
-                    *(round(v * units) for v in lower + upper), rows_count, columns, origin[0], origin[1]])
+                # An earlier edit of the same layout may have defined it
+                if via_name not in via_shapes:
+                    new_vias[via_name] = (" ".join(words_via), [
+                        rule["rule"], cut, cut, pitch - cut, pitch - cut, *rule["layers"],
+                        *(round(v * units) for v in lower + upper), rows_count, columns, origin[0], origin[1]])
                 edits[net][key] = via_name
                 for layer, rect in new_shapes:
                     add_shape(layer, rect, (net, (x, y)) if layer in CUT_LAYERS else net)

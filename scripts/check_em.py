@@ -583,6 +583,7 @@ def net_connections(words):
 
 
 def check_signals(args, units, tech_layers, vias, rules, limits, report, whole_report, clock_rate, detail):
+    detail_above = args.detail_above / 100.0
     spefs = [read_spef_caps(path) for path in args.spef]
     activity = read_activity(f"{args.signoff}/activity/activity.tcl")
     table = read_net_table(args.nets)
@@ -733,7 +734,7 @@ def check_signals(args, units, tech_layers, vias, rules, limits, report, whole_r
                 value_whole = whole * scale * factor_whole / divisor
                 report.add(kind, name, element.layer, measure, where, value, limit)
                 whole_report.add(kind, name, element.layer, measure, where, value_whole, limit)
-                if detail and max(value_whole, value) > limit:
+                if detail and max(value_whole, value) > limit * detail_above:
                     detail.write(f"{name}\t{kind}\t{element.kind}\t{element.layer}\t{element.name}\t"
                                  f"{element.width:g}\t{x / units:.3f}\t{y / units:.3f}\t{x1 / units:.3f}\t"
                                  f"{y1 / units:.3f}\t{element.position}\t"
@@ -855,6 +856,8 @@ def main():
     parser.add_argument("--cell-lef", action="append", default=[], help="standard cell LEF, for pin shapes")
     parser.add_argument("--liberty", required=True, help="fast corner Liberty, for the drivers' transitions")
     parser.add_argument("--detail", help="every element over its limit with its whole net's charge")
+    parser.add_argument("--detail-above", type=float, default=100.0,
+                        help="use of the limit in percent above which --detail lists an element")
     parser.add_argument("--supply", action="append", default=[])
     parser.add_argument("--clock-rate", type=float, default=2 / CORE_PERIOD_S)
     parser.add_argument("--pending", help="open rows em:LAYOUT:ITEM")

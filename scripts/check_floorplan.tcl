@@ -275,8 +275,10 @@ proc driver_of {net} {
   }
   return ""
 }
+# Release 2.0's tree is up to 32 cells deep, with cfg_clk's root chain on
+# top, so the walk goes far beyond that
 proc source_port {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
     set bterms [$net getBTerms]
     if {[llength $bterms]} {
       return [[lindex $bterms 0] getName]
