@@ -211,33 +211,60 @@ E7   TILE_LINES written a byte at a time from 16: byte 0 =    low      The floor
      not 256                                                           write with WSTRB[1:0] = 11
 ==== ======================================================== ======== ============================================================ ============================== ==========
 
-The testbench authors also listed outcomes that the document still leaves
-open, and no case depends on them: the cycle in which a cfg reset drops a
-held response, the cycle in which a read samples STATUS, the order of B
-and R when both are answered, and a bound on the write response latency.
-A held read response dropped by a cfg reset is now tested in test=cfg_reset,
-which holds a TILE_LINES read response into a cfg reset of four cycles.
-The case was seen to fail on a copy of the release 1.1 RTL that keeps the
-response through the reset, and make test repeats that run. The case asks
-only that RVALID is low by the end of the shortest reset (four cfg_clk
-cycles) and stays low until a new read, since the synchronizer holds the
-response for the first two cfg_clk edges after cfg_rst_n falls.
+The testbench authors also listed outcomes of the register port that the
+interface document left to guess: when a cfg reset drops a held response,
+which clock the minimum reset length counts, when the port works again
+after a cfg reset, what happens to a table access that a cfg reset cuts off,
+when a read samples STATUS, the order of B and R, and a bound on the write
+response latency. Each is now stated in "coreg: interface" as the release
+1.1 RTL behaves, in the section named below, with cycle counts in cfg_clk
+cycles, and each has a case in the release 1.1 testbench.
 
-Writing that case, the testbench author noted where the interface document
-leaves a chip team to guess. These are open, and no case depends on them
-beyond what the case above asks:
+================================================ ============================ ================================================
+Outcome                                          Section of the interface     Covered by
+================================================ ============================ ================================================
+A held B or R response is valid at the first two Resets, Ports (4 cycles of   test=cfg_reset (TILE_LINES read and TILE_CTRL
+cfg_clk edges after cfg_rst_n falls and gone     the port's own clock)        write responses held into a reset of 4 cfg_clk
+from the third                                                                cycles)
+The first cycle after a cfg reset ends at the    Resets                       test=cfg_reset (a write presented as cfg_rst_n
+third edge after cfg_rst_n rises, and a waiting                               rises, a read presented during the reset and a
+access is taken at the fourth                                                 write presented after the release)
+Ready and valid outputs are low from the third   Resets                       test=cfg_reset (the cases above, with BREADY and
+edge after the fall through the third after the                               RREADY high after the reset, and the bench's
+rise, and no stale response follows                                           monitor of the outputs during the reset)
+A table access taken and not answered when a     Outcomes where requests meet test=cfg_reset (table writes and reads with
+cfg reset asserts gets no response, and a write                               cfg_rst_n falling 0 to 3 edges after the
+leaves the word old or new                                                    presentation)
+A read samples STATUS at the edge after its AR   Registers (STATUS bits)      test=axil (CORE_RESET rising one core_clk cycle
+handshake                                                                     before that edge is read, at that edge it is
+                                                                              not)
+B before R for a write and a read presented      AXI4-Lite port               test=axil (both readies low, then the responses
+together, then either order                                                   taken read first, write first and together)
+BVALID at edge 3 for a register and 6 for a      AXI4-Lite port               test=axil (idle port, and writes behind a
+table word on an idle port, at most 8 and 11                                  register read and a table read), test=tables
+behind another access                                                         (table accesses refused mid-burst)
+================================================ ============================ ================================================
 
-- "a cfg reset drops it" gives no cycle, and the port table calls cfg_rst_n
-  asynchronous while the drop waits for the synchronizer;
-- "4 cycles at least" does not name cfg_clk;
-- "the first cycle after a cfg reset ends" does not say whether that is
-  the port's rising edge or the synchronizer's release two cycles later,
-  and "served normally" gives no bound on ARREADY;
-- the document does not itself say that the AXI4-Lite valid and ready
-  outputs are low during a cfg reset, nor that no stale response may follow
-  it (the specification says the first);
-- a table read accepted but not yet answered when a cfg reset comes has no
-  stated outcome.
+The held read response case keeps its earlier error message, so make test
+still runs it on a copy of the release 1.1 RTL that keeps the response
+through the reset and finds it failing. The new cases were also seen to
+fail on copies of the release 1.1 RTL with one change each: response
+registers that reset on the clock edge instead of asynchronously (held
+BVALID and RVALID still high at the third edge after the fall, and a table
+read answered after the reset), STATUS taken through one more register
+(the read that should include CORE_RESET returns 0x1), and a read served
+before a write presented at the same edge (the B and R order and the
+write-first cases fail).
+
+Three points are stated but not tested. The interface allows every reset
+event to come one edge later when cfg_rst_n changes within the setup window
+of the synchronizer's first stage. RTL simulation has no metastability, and
+the bench changes cfg_rst_n a quarter period after an edge only, so that
+case is not simulated. The wait of a write behind another write (at most 2
+or 5 cycles) is not timed, because the bench's master never presents a
+write before the previous one has been answered. A table access cut short
+by a core reset is checked for SLVERR in test=core_reset, but its response
+edge (no later than edge 6) is not.
 
 Review of the electromigration method
 =====================================
@@ -339,3 +366,66 @@ D8   "The first wire pieces off it" undefined, output ports'  low      Every ele
                                                                        whole-net charge is stated
 ==== ======================================================== ======== ============================================================ ============================== ==========
 
+
+Review of the release 2.0 plan
+==============================
+
+Release 2.0 lays release 1.1's netlist out again with a clock tree and
+driver loads planned from the electromigration limits (the
+specification's "Clock tree", "Signal drivers" and "Layout of release
+2.0"). The plan was reviewed before the tree was built, with only the
+requirements, the kit's technology LEF and Liberty, and those sections in
+hand. The review recomputed the limits (0.378 mA a via cut, 0.469 mA an
+mcon at 100 C), every row of the clock and signal tables, the worked
+example, the typical-corner slews and the 12-sink leaf budget, and found
+them right. Its findings are about the tree builder's settings and the
+cases that the tables left out. The layout then showed that the blanket
+driver limit of R3 and R4 could not be met (runs r17 and r18), and the
+repair's choice of buffers was the cause that mattered (run r19).
+
+==== ======================================================== ======== ============================================================ ============================== ==========
+Item Failing case                                             Severity Fix                                                          Covered by                     Status
+==== ======================================================== ======== ============================================================ ============================== ==========
+R1   One load share for every cell gave clkinv_8 100 fF of    high     The tree takes clkbuf_4 and clkbuf_8 only, with no           r17, r19 (EM gate: clock via   fixed
+     the builder's estimate against its 86 fF figure (105%             inverters                                                    at 75.3% of its limit)
+     on a trunk of wire)
+R2   "70 fF estimated reads at most 88 fF switched" held only high     The share is 0.10 (clkbuf_8 59 fF, clkbuf_4 33 fF), so a net r19 (EM gate), the tree        fixed
+     for nets half pin and half wire; a trunk of wire at 70            of wire alone at 1.5 times its estimate stays under 90 fF.   stage's report (worst 97% of
+     fF reads 101 to 105 fF                                            The tree stage reports each net's estimate at 1.5            its figure, none over)
+                                                                       times against its cell's figure
+R3   Driver limits applied to the repair's estimate: an inv_8 high     The estimate is taken 1.5 times over, and inverters are      r17, r18                       superseded
+     at 46 fF estimated reads 69 fF switched (106%), and a             figured at the table's sharpest input edge (inv_8 37 fF).    (see R15)
+     sharp input edge lowers the inv_8 figure to 37 fF                 A blanket limit on every driver could not be met (R15)
+R4   Behind the SRAMs' falling-edge read data, logic can      medium   The budget takes 5e8 in the fan-out of the SRAM outputs up   r17, r18, r19                  fixed
+     toggle twice a cycle (n = 5e8): inv_8 at 45 fF reads              to the next registers. The routed check with the workload's  (EM gate)
+     111%                                                              own activity decides
+R5   An SRAM clock pin on a register leaf: 94 fF on the leaf  medium   Each SRAM clock pin gets its own clkbuf_4 beside it, fed     r17, r19 (14 SRAM leaves,      fixed
+     and about 150 ps at its registers; resizing had nowhere           from the net that feeds the nearest leaf of its wrapper.     none over)
+     to go and could turn a buffer into an inverter                    No register leaf carries a macro pin, and nothing is
+                                                                       resized
+R6   The root buffer was unnamed; a clkbuf_16 root at 150 fF  medium   The root buffer is clkbuf_8, under the same load limit       r19 (EM gate)                  fixed
+     would read 128%
+R7   sdlclkp_4 GCLK reaches 172 ps at the typical corner      medium   The gate outputs drive tree buffers only, and the tree       r19 (sign-off clocks check:    fixed
+     into a 12-sink cluster                                            stage's report covers their nets                             135 ps at a register)
+R8   A gated branch at full activity reads 1.27 times its     medium   The budget takes core_clk's full rate on every clock net;    the section                    fixed
+     workload figure                                                   the check keeps the workload's activity, as its method says
+R9   Nets driven by input ports have no limit                 medium   Every input has the constraints' driving cell (buf_4) and a  r19 (EM gate)                  fixed
+                                                                       buffer at its pin, so its net is a few um long
+R10  An EM ECO that inserts buffers on the routed tree moves  medium   The EM ECO stage adds cuts only, from a committed list, and  r19 (empty list)               fixed
+     latency with no timing rerun, and has no bound                    sign-off times the result. A net that needs a split goes
+                                                                       back to the route stage's repair
+R11  Double spacing on met4 blocks no track (the gap between  medium   Spacing 0.60 um on met3 and 0.64 um on met4, so the next     r19 (congestion map)           fixed
+     met4 tracks is 0.62 um, over the 0.60 rule)                       track on each side of a clock wire stays free on both
+R12  The cfg_clk root chain is balanced at the slow corner    low      Stated in the section. Hold repair covers the crossings at   r19 (sign-off hold in both     fixed
+     only: about 90 ps early at the fast corner for each ns            both corners                                                 modes)
+     of chain
+R13  Macro outputs have no figure (typical-only view, slews   low      The read-data nets end at the capture registers beside the   r19 (EM gate)                  fixed
+     10% to 90%)                                                       macros and are judged by the routed check with the
+                                                                       macro's transition, as the method states
+R14  A clkbuf_4 leaf at 40 fF estimated has no slew margin    low      The share of 0.10 gives clkbuf_4 33 fF                       r19 (sign-off clocks check)    fixed
+R15  (From the layout, not the review.) A limit on every      high     The blanket limit is dropped. The repair picks no buffer or  r17, r18, r19                  fixed
+     signal driver at the highest rate put 5,127 nets over             inverter above drive 4 for the nets it splits, so its own
+     and the repair's own buf_8 buffers became the only nets           buffers drive long wires with slow edges. The routed check
+     over their limits (117.5%). Three passes of it left               with the workload's activity passes at 99.0%
+     2,811 nets over and setup at -9.1 ns
+==== ======================================================== ======== ============================================================ ============================== ==========

@@ -43,6 +43,13 @@ limits: single cuts become vias of two or three cuts, and a few met1 and
 met2 pieces are drawn wider (run r15). Its logic is release 1.1's.
 The reference model has no register file, so it is unchanged.
 
+Release 2.0 lays release 1.1's netlist out again, on the same die, pins
+and macro places, with a clock tree and driver loads planned from the
+electromigration limits ("Clock tree" and "Signal drivers" below) and the
+macro feeds' three via4 cuts built by the grid stage itself. Its logic,
+bench and model are release 1.1's. The plan is under "Layout of release
+2.0".
+
 Normal operation
 ================
 
@@ -534,6 +541,167 @@ tile set       the register set of the next tile             a write to the set,
 The ingest, the AXI4-Lite handshake, the bridge toggles, the commit handshake
 and the status bits are not gated.
 
+Clock tree
+----------
+
+Releases 1.0 to 1.3 built both trees with the tree builder's own choice of
+cells, clusters and wire lengths. Their clock nets reached 200 fF behind
+drive-16 buffers over 900 um of trunk, and the single cut at such a
+driver carried up to 163% of its limit (see "Electromigration"). Release
+2.0 sets the tree from those limits instead.
+
+A clock net's driver carries the net's whole charge through its mcon and
+through the first via above it. With the method of "Signal and clock
+nets", a net of switched capacitance C driven by a cell whose fast-corner
+20% to 80% transition into C is s(C) carries
+
+    I_rms = 1.95 V * C * sqrt(4 n / (3 s(C)))
+
+at n = 1.667e8 transitions a second on core_clk (two a cycle, no gate
+closed) and 8.33e7 on cfg_clk. The limits at 100 C are 0.469 mA for an
+mcon cut and 0.378 mA for a via cut. Most clock cells' output li1 holds
+one mcon, and a second via cut needs room that a routed net does not
+always leave, so we plan for single cuts. Every driver's via cut must stay
+at 80% of its limit (0.302 mA) or less. The 20% covers the spread between
+the tree builder's estimate and the extracted net, and the driver's
+input edge, which the budget takes at a sharp 50 ps. The via binds before
+the mcon, whose 80% is 0.375 mA. A weaker cell has a slower edge and so
+may move more charge.
+
+The largest C for each cell follows from the fast Liberty, with the
+driver's input edge at the table's sharpest (an inverter's output edge
+sharpens with its input, a buffer's hardly moves). The project's script
+``layout2/em_budget.py`` writes the figure of every cell for the layout:
+
+============== ============== ============== ================ ====================
+Cell           C at 80% of    s at that C    C at 80% of the  C at 80%, cfg_clk
+               via cut, fF    (ff), ps       mcon, fF         (8.33e7), fF
+============== ============== ============== ================ ====================
+clkbuf_4       144            190.9          217              280
+clkbuf_8       90             73.9           129              162
+clkbuf_16      74             49.8           101              123
+============== ============== ============== ================ ====================
+
+For example, a clkbuf_8 into 89 fF has s = 73.9 ps and moves
+Q = 89 fF * 1.95 V = 0.174 pC, so I_rms = 0.174 pC * sqrt(4 * 1.667e8 /
+(3 * 73.9 ps)) = 0.301 mA, 79.6% of the via cut and 64.1% of the mcon.
+Every clock net is budgeted at core_clk's full rate, including the
+branches behind a clock gate, whose workload activity is lower, so a
+gate left open all the time stays within the figure.
+
+The register clock pins must see 150 ps or less at the typical corner,
+which binds first at the leaves. A clkbuf_8 gives 116 ps at the typical
+corner into 60 fF and 148 ps into 80 fF, and a clkbuf_4 131 ps into
+40 fF. The tree is set from these numbers:
+
+=========================== ================ ==============================================
+Setting                     Value            Reason
+=========================== ================ ==============================================
+Cells                       clkbuf_4 and     Drive-16 cells allow the least charge (74 fF)
+                            clkbuf_8, no     and are left out, the root buffer included.
+                            inverters        The builder's load limit is one share of
+                                             each cell's Liberty limit, which would give
+                                             clkinv_8 100 fF against its 86 fF, so
+                                             inverters are left out too.
+Root buffer                 clkbuf_8         Under the same load limit as the tree.
+Load per tree net           0.10 of the      The builder prices wire at 0.148 to
+                            cell's slow      0.215 fF/um (the platform's met4 and met3
+                            Liberty limit    figures). The release 1.3 leaves read
+                            (clkbuf_8 59 fF, 0.2225 fF/um switched (ground and twice the
+                            clkbuf_4 33 fF)  coupling), up to 1.5 times the estimate. A net
+                                             of wire alone at 59 fF estimated then reads
+                                             88 fF switched, under clkbuf_8's 90 fF. A
+                                             clkbuf_4 leaf at 33 fF stays under 150 ps.
+Sinks per cluster           12               At 2.5 fF a register pin (sdfrtp at ff) and
+                                             the 9.4 um of wire a sink that the release 1.3
+                                             leaves averaged, 12 sinks take about 55 fF.
+                                             The load limit cuts clusters in sparse
+                                             places to fewer.
+Cluster diameter            50 um            About 12 flip-flops of the band's rows fit in
+                                             a 50 um square.
+Distance between buffers    400 um           The load limit spaces the trunk's buffers,
+                                             about 270 um of met3 a clkbuf_8. At 150 um
+                                             the builder chained buffers for distance
+                                             alone (39 levels, 9.0 ns at the slow corner).
+Skew                        as before        The skew bound and the repair after the tree
+                                             are those of releases 1.0 to 1.3.
+=========================== ================ ==============================================
+
+Both clocks enter on the south edge. Each port drives a root buffer
+beside its pin, and the tree rises from there to the band. cfg_clk has a
+tenth of the sinks and comes out earlier, so it gets a chain of clkbuf_8
+at its root until the mean arrivals at the slow corner agree within
+50 ps, as in the earlier releases. The chain's cells stand together, so
+its nets are a few um long, and the last one drives the tree's root net
+under the same load limit. A chain stage is 0.37 times as slow at the
+fast corner as at the slow one, and a loaded tree stage 0.46 times, so
+cfg_clk arrives about 90 ps early at the fast corner for every ns of
+chain. The hold repair covers the paths from cfg_clk to core_clk at
+both corners.
+
+The SRAM clock pins (6.9 fF each) are taken off while the tree is built.
+Each pin then gets a clkbuf_4 of its own beside it, fed from the net
+that feeds the nearest leaf buffer of its wrapper's registers, so it is
+clocked at that leaf's level, and no register leaf carries a macro pin
+and its wire. The two clock pins of a macro stand some 690 um apart, so
+each finds its own leaf.
+
+The clock nets route on met3 and met4 under a non-default rule: met1 and
+met2 at 0.17 um (0.14 by default) where the nets reach pins and drivers,
+met3 and met4 at their default 0.30 um, and a spacing of 0.60 um on met3
+and 0.64 um on met4. The default gaps between neighbouring tracks are
+0.38 um on met3 (0.68 um pitch) and 0.62 um on met4 (0.92 um pitch), so
+each spacing keeps the next track on either side free, which cuts the
+coupling that the switched charge counts twice. The release 1.0 global
+route left 189 gcell edges over their adjusted capacity, every one with
+free tracks, in the rotator and the phase generator, and the clock nets
+took 134 mm of wire. Two blocked tracks along each clock wire come to
+about 2% of met3 and met4's 13 m of tracks. The global route of release
+2.0 is judged on the congestion map for the edges where clock wires and
+crowding meet. The wider met1 and met2 give a driver's first piece 21%
+more width. After detailed routing, a stage gives every clock driver's
+mcon and first via a second cut from the kit's generate rules (a via of
+two cuts) where the spacing rules leave room, as release 1.3 did, so the
+single-cut budget above is a floor.
+
+Signal drivers
+--------------
+
+The same budget applies to a signal net's driver. A signal net's rate
+is its workload activity times three (the glitch allowance of
+"Signal and clock nets"). Data nets toggle at most once a core_clk
+cycle in the workload, which runs without cell delays, except behind the
+SRAMs, whose read data changes after the falling edge: logic that mixes
+it with register outputs can toggle twice a cycle. The layout plans for
+n = 3 * 8.33e7 = 2.5e8, and 5e8 for the cells in the fan-out of the SRAM
+outputs up to the next registers. Repair buffers that drive a long wire
+with a strong cell are the nets at risk: in releases 1.0 to 1.3, net23596
+(an inv_8 driving 618 um of wire to one inverter) carried 134% of its via
+cut, and net2856 (an inv_8 into five loads over 415 um) 101%. At 80% of a
+via cut, with the sharpest input edge:
+
+============ ============ ============ ============ ============ ============
+Cell         inv_8        buf_8        inv_4        buf_4        buf_2
+============ ============ ============ ============ ============ ============
+n = 2.5e8    37 fF        53 fF        63 fF        72 fF        113 fF
+n = 5e8      21 fF        33 fF        33 fF        42 fF        60 fF
+============ ============ ============ ============ ============ ============
+
+These figures are the plan for the repair, not a rule applied to every
+net. A limit at the highest rate on every driver pin put 5,127 nets over
+it, and three rounds of repair left 2,811 over and setup 9.1 ns short
+(run r18). In the first layout (run r17), every net over its EM limit was
+one of the repair's own buffers, a buf_8 driving the long wire that it
+had split off (117.5% on a via cut). buf_8 allows 53 fF, buf_4 72 fF,
+and a drive-4 buffer on the same wire has a slower edge. So the repair
+that splits nets on global routes, and the one on extracted parasitics,
+pick no buffer or inverter above drive 4; timing repair may still size a
+cell up. A register output (sdfrtp_1, 231 fF) or a drive-1 or drive-2
+cell rarely binds. Nets driven by input ports start at the port buffers
+beside the pins, and the SRAMs' read-data nets end at the capture
+registers beside the macros. The routed check, with the workload's own
+activity, decides (run r19: the worst signal via cut at 99.0%).
+
 Floorplan
 =========
 
@@ -694,6 +862,51 @@ macro's north and south edges and the channel rows there take their supply
 from the met1 rails and the straps beside the macro. Signals and clocks route on
 met1 to met4. For the static IR-drop check the grid is fed at the ends of the
 met5 straps on the west and east edges, with 8 mW per macro.
+
+Layout of release 2.0
+---------------------
+
+Release 2.0 is release 1.1's synthesized netlist placed, scan-stitched,
+clock-tree-built and routed anew. The die, core, rows, pin shapes and pin
+order, and the macro places are those of release 1.0 to 1.3, so the
+abstract is the same for chip integration. The stages are the earlier
+releases' up to detailed placement, with these changes:
+
+================== ===========================================================
+Stage              Change
+================== ===========================================================
+Grid               Same straps and pitch. At every macro feed, the stage
+                   puts a met5 patch along the macro's met4 ring and two more
+                   via4 cuts on it, so each feed has three (release 1.2's
+                   feeds, built here and not added after routing). The
+                   ring ends come from the macro's own supply pins: the
+                   power ring ends 4.76 um inside the macro and the
+                   ground ring 1.36 um, and the north row's top feeds
+                   take both extra cuts below (release 1.2 gave six of
+                   them two cuts).
+Clock tree         The settings under "Clock tree". Each clock net's
+                   estimated switched charge is reported against its
+                   driver's figure.
+Global route       Clock nets under the non-default rule. The repair that
+                   splits nets uses no buffer or inverter above drive 4
+                   ("Signal drivers"). The stage writes the guides, from
+                   which the congestion map by layer is drawn.
+Detailed route     As before, then the second cuts at the clock drivers.
+EM ECO             More cuts at the cuts that a committed list names,
+                   generated from a gate's report, on the routed
+                   database, as a scripted stage. A net that needs a
+                   split goes back to the route stage. The list is empty
+                   for release 2.0.
+EM gate            The check of "Signal and clock nets" on the routed
+                   layout, with sign-off's own workload activity and
+                   supply currents of this layout. The flow stops with the
+                   list if an element is over its limit.
+================== ===========================================================
+
+The release must meet every target of releases 1.0 to 1.3 (timing in both
+modes, port skew, scan, slew, IR drop, cell list, hold share, outline,
+DRC, LVS and antenna), and no element may be over its electromigration
+limit, with no open item.
 
 Electromigration
 ----------------
