@@ -297,3 +297,14 @@ layout2-own-checks: $(ECO_SRC_STAMP)
 	$(MAKE) --no-print-directory own-checks OWN_DIR=$(L2_DIR)/own_checks OWN_LAYOUT=$(L2_PNR_DIR) \
 	    OWN_CHAINS=$(L2_PNR_DIR)/scan_chains.txt OWN_TESTS=$(ECO_SRC)/tests RTL="$(ECO_RTL)" \
 	    OWN_SIGNOFF=$(BUILD)/signoff/coreg_v2 OWN_EM_LAYOUT=coreg_v2
+
+# Proof of the release 2.0 routed netlist against the patched RTL, in
+# full, with the scan inputs held off and scan_out left out on both sides
+L2_EQUIV_DIR := $(L2_DIR)/equiv
+
+.PHONY: layout2-equiv
+layout2-equiv: $(L2_FINAL_STAMP) $(ECO_SYNTH_STAMP)
+	rm -rf $(L2_EQUIV_DIR)
+	cd $(ECO_SRC) && $(subst tools/,$(CURDIR)/tools/,$(EQUIV)) netlist=$(abspath $(L2_FINAL_DIR)/coreg.v) \
+	    stages=$(abspath $(ECO_SYNTH_DIR)/stages) lib=$(abspath $(BUILD)/lib) out=$(abspath $(L2_EQUIV_DIR)) \
+	    hold=scan_en,scan_mode drop=scan_out
