@@ -393,6 +393,89 @@ lockup latch. ``coreg_scan_chains.txt`` gives the length, clocks and lockup
 latch of each chain. The flow writes the stitched order to
 ``build/pnr/scan_chains.txt``, and the trace must agree with it.
 
+Release 2.0
+===========
+
+Release 2.0 is release 1.1's netlist placed and routed again, with a
+clock tree, a clock routing rule and a repair planned from the
+electromigration limits (runs r17 to r20). The logic, the ports and
+their behaviour are release 1.1's. ``make handoff`` writes the release 2.0
+views into ``build/handoff_2.0``.
+
+The abstract is a drop-in for release 1.3's. Die size, origin, class and
+every pin's layer, shape and place in ``coreg.lef`` are equal, since the
+layout places its pins from release 1.3's routed DEF and sign-off holds
+ports, pins, pin order and outline to it. The pins' antenna figures and
+the obstructions follow the new wiring and differ. Everything else is
+new, and the chip will see these changes:
+
+=================================== =========================================
+Views                               Change
+=================================== =========================================
+coreg.lef                           pin antenna figures and obstructions;
+                                    pins and outline equal
+netlists, GDS, DEF, database, SPEF  a new layout (67,278 placed cells
+                                    against 58,102, of them 2,387 clock
+                                    buffers and 8,836 hold buffers)
+scan DEF, chain list                new chains of the same lengths (806 x 5,
+                                    805 x 3) from the same ports
+SDC files                           each port budget's reference register
+timing views, three corners         the clock's insertion delay, below
+cell lists                          equal files
+=================================== =========================================
+
+The clock insertion delay is the change that matters at the top. Each
+clock net may drive only about 60 fF, so the tree has 26 to 33 levels on
+core_clk, and cfg_clk's root chain matches it. Mean arrival at the
+registers against release 1.3:
+
+======================= ============ ============ ============
+                        ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+======================= ============ ============ ============
+core_clk, release 1.3   3.3 ns       --           --
+core_clk, release 2.0   8.09 ns      4.35 ns      2.85 ns
+cfg_clk, release 2.0    8.08 ns      4.37 ns      2.88 ns
+======================= ============ ============ ============
+
+The timing views carry it: clock to m_axis_tvalid grows from 5.09 to
+9.30 ns at the slow corner and from 1.81 to 3.21 ns at the fast one, and
+the hold time of s_axis_tvalid from 0.77 to 2.26 ns at the fast corner,
+while its setup time falls from 2.08 to -1.49 ns at the slow corner. The
+port budgets of the specification count from the registers' mean clock
+arrival, as before, so the chip's own tree must deliver core_clk and
+cfg_clk to the block's ports that much earlier than to its other
+sinks, or the chip must time the block's ports with these views as they
+are. The skew between the two clock ports that the chip must hold stays
+0.2 ns.
+
+Electromigration in release 2.0
+-------------------------------
+
+No wire or via is over its 100 C limit, and no row of the pending list
+covers release 2.0 (run r20, the same check as release 1.3):
+
+=================== ======================== ========== ==========
+Class               Worst item               Release    Release
+                                             1.3        2.0
+=================== ======================== ========== ==========
+supply, DC          via4 at a macro feed     74.1%      74.1%
+clock, RMS          via (M1M2_PR)            147.7%     61.5%
+                                             (open)
+clock, RMS          mcon                     101.7%     63.0%
+                                             (open)
+clock, RMS          met1                     94.1%      57.8%
+clock, RMS          met2                     98.0%      63.4%
+clock, RMS          via2                     98.5%      50.9%
+signal, RMS         via (M1M2_PR)            127.2%     100.0%
+                                             (open)     (99.97%)
+signal, RMS         mcon                     107.9%     80.7%
+                                             (open)
+=================== ======================== ========== ==========
+
+The one item without margin is net2506's trunk cut, a repair inverter's
+net at 0.3778 mA against 0.3779 mA. It passes, and a second cut there is
+the first thing to do in a later metal revision.
+
 Latency and throughput
 ======================
 

@@ -693,14 +693,15 @@ it, and three rounds of repair left 2,811 over and setup 9.1 ns short
 (run r18). In the first layout (run r17), every net over its EM limit was
 one of the repair's own buffers, a buf_8 driving the long wire that it
 had split off (117.5% on a via cut). buf_8 allows 53 fF, buf_4 72 fF,
-and a drive-4 buffer on the same wire has a slower edge. So the repair
-that splits nets on global routes, and the one on extracted parasitics,
-pick no buffer or inverter above drive 4; timing repair may still size a
-cell up. A register output (sdfrtp_1, 231 fF) or a drive-1 or drive-2
+and a drive-4 buffer on the same wire has a slower edge. So every repair
+after the tree, timing repair included, picks no buffer or inverter above
+drive 4 (and no probe cell); gates may still be sized up. A register output (sdfrtp_1, 231 fF) or a drive-1 or drive-2
 cell rarely binds. Nets driven by input ports start at the port buffers
 beside the pins, and the SRAMs' read-data nets end at the capture
 registers beside the macros. The routed check, with the workload's own
-activity, decides (run r19: the worst signal via cut at 99.0%).
+activity, decides. In run r20 one repair inverter left at placement put a
+cut at 100.3%, which the EM ECO gave a second cut, and the worst signal
+cut then read 99.97% of its limit (net2506).
 
 Floorplan
 =========
@@ -891,12 +892,20 @@ Global route       Clock nets under the non-default rule. The repair that
                    splits nets uses no buffer or inverter above drive 4
                    ("Signal drivers"). The stage writes the guides, from
                    which the congestion map by layer is drawn.
-Detailed route     As before, then the second cuts at the clock drivers.
+Detailed route     As before.
+ECO rounds         Three rounds on extracted parasitics, each rerouting
+                   only what it changes: timing repair with 0.5 ns of
+                   setup in hand, then hold padding given back where a
+                   port path shares a register input with a padded
+                   crossing, then slew alone. Antenna repair and routing
+                   repeat until the check is clean.
+Second cuts        At every clock driver's mcon and first via, where the
+                   spacing rules leave room.
 EM ECO             More cuts at the cuts that a committed list names,
                    generated from a gate's report, on the routed
                    database, as a scripted stage. A net that needs a
-                   split goes back to the route stage. The list is empty
-                   for release 2.0.
+                   split goes back to the route stage. For release 2.0
+                   it holds one cut, at 100.3% in the gate (run r20).
 EM gate            The check of "Signal and clock nets" on the routed
                    layout, with sign-off's own workload activity and
                    supply currents of this layout. The flow stops with the

@@ -53,6 +53,18 @@ r16-release-1.3              SIGNOFF PASS,    +0.768   0        +0.079  --      
                              --release
                              (release 1.3
                              config)
+r17-layout2-first            EM gate on       -0.832   --       --      238 before repair,   router 2        not recorded
+                             release 2.0      (flow;                    349 after (all edges (met4 ring
+                             (failed, 54      real                      with free tracks)    via, fixed)
+                             items)           +0.01)
+r18-layout2-limits           global route     -9.126   --       --      --                   --              not recorded
+                             (stopped)
+r19-layout2-repair           EM gate pass,    -0.176   --       --      not recorded         router 0        601,406
+                             sign-off fail    (sign-                                         (sign-off)
+                             (pins, setup)    off)
+r20-layout2-signoff          SIGNOFF PASS     +0.116   0        +0.119  386 before repair,   router 0;       598,196
+                             (release 2.0                               446 after (all edges deck 0
+                             config)                                    with free tracks)
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,

@@ -55,3 +55,17 @@ coreg_em,setup_slack_ns,0.768199
 coreg_em,synth_cells,36161
 coreg_em,timed_endpoints,32324
 coreg_em,wire_length_um,2.74199e+06
+coreg_v2,bench_line_cycles,272
+coreg_v2,cell_area_um2,598196
+coreg_v2,core_area_um2,5.13902e+06
+coreg_v2,die_area_um2,5.23772e+06
+coreg_v2,excepted_endpoints,1548
+coreg_v2,exceptions,10
+coreg_v2,hold_slack_ns,0.118551
+coreg_v2,max_delays_ns,36
+coreg_v2,period_ns,12
+coreg_v2,power_mw,106.992
+coreg_v2,setup_slack_ns,0.116158
+coreg_v2,synth_cells,36161
+coreg_v2,timed_endpoints,32324
+coreg_v2,wire_length_um,2.94765e+06
