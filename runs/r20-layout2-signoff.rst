@@ -7,7 +7,9 @@ on six s_axis setup paths. This run is the flow of commit 170db98 as it
 stands, with these changes from r19:
 
 - ``layout2/pins.tcl`` places every signal pin with release 1.3's shape,
-  from its routed DEF.
+  from its routed DEF, and stops on a port that the DEF has no pin for.
+  That was seen once on a copy of the DEF without s_axis_tlast's pin
+  (``Error: pins.tcl, 51 port s_axis_tlast has no pin in ...``).
 - The repairs of the tree, route and ECO stages pick no buffer or inverter
   above drive 4, timing repair included (``layout2/budget.tcl``), and the
   probe cells are left out: an antenna repair had taken a probe_p_8 as a
