@@ -414,8 +414,8 @@ Views                               Change
 =================================== =========================================
 coreg.lef                           pin antenna figures and obstructions;
                                     pins and outline equal
-netlists, GDS, DEF, database, SPEF  a new layout (67,278 placed cells
-                                    against 58,102, of them 2,387 clock
+netlists, GDS, DEF, database, SPEF  a new layout (67,285 instances
+                                    against 58,102, of them 2,419 clock
                                     buffers and 8,836 hold buffers)
 scan DEF, chain list                new chains of the same lengths (806 x 5,
                                     805 x 3) from the same ports

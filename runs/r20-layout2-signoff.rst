@@ -98,7 +98,7 @@ Congestion
 
 Global routing reported 386 gcell edges over their adjusted capacity by
 446 tracks before repair and 446 by 511 after, all with free tracks,
-against 189 by 202 for release 1.0: the 2,387 clock buffers and the
+against 189 by 202 for release 1.0: the 2,419 clock buffers and the
 clock rule's blocked tracks. ``scripts/congestion_map.py`` draws the
 global router's guides on met3 (left) and met4 (right), a pixel a gcell,
 blue to red as the demand reaches the adjusted capacity and white over
