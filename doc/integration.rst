@@ -427,12 +427,13 @@ cell lists                          equal files
 The clock insertion delay is the change that matters at the top. Each
 clock net may drive only about 60 fF, so the tree has 26 to 33 levels on
 core_clk, and cfg_clk's root chain matches it. Mean arrival at the
-registers against release 1.3:
+registers against release 1.3 (sign-off's figures, run r21):
 
 ======================= ============ ============ ============
                         ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ======================= ============ ============ ============
-core_clk, release 1.3   3.3 ns       --           --
+core_clk, release 1.3   3.48 ns      1.92 ns      1.29 ns
+cfg_clk, release 1.3    3.47 ns      --           1.28 ns
 core_clk, release 2.0   8.09 ns      4.35 ns      2.85 ns
 cfg_clk, release 2.0    8.08 ns      4.37 ns      2.88 ns
 ======================= ============ ============ ============

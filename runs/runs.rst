@@ -65,6 +65,10 @@ r19-layout2-repair           EM gate pass,    -0.176   --       --      not reco
 r20-layout2-signoff          SIGNOFF PASS     +0.116   0        +0.119  386 before repair,   router 0;       598,196
                              (release 2.0                               446 after (all edges deck 0
                              config)                                    with free tracks)
+r21-release-2.0              SIGNOFF PASS,    +0.116   0        +0.119  --                   deck 0          598,196
+                             --release
+                             (release 2.0
+                             config)
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
