@@ -296,6 +296,8 @@ def main():
     parser.add_argument("--targets", required=True, help="elements over their limits, from the EM check")
     parser.add_argument("--plan", required=True, help="the edits, for em/apply_fix.tcl")
     parser.add_argument("--out", help="the edited DEF, for comparison")
+    parser.add_argument("--displace", help="let other nets' routing give way, and list those nets here")
+    parser.add_argument("--unfixed", help="list the nets with an element not fixed here, rather than fail")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -351,12 +353,12 @@ def main():
     # Every shape near a target, with its owner
     shapes = collections.defaultdict(list)
 
-    def add_shape(layer, rect, owner):
+    def add_shape(layer, rect, owner, movable=False):
         if layer not in SPACING:
             return
         for cell in cells_of(rect):
             if cell in wanted:
-                shapes[(layer, cell)].append((rect, owner))
+                shapes[(layer, cell)].append((rect, owner, movable))
 
     net_statements = {}
     connections = {}
@@ -373,6 +375,7 @@ def main():
             continue
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
         net_widths = rules.get(rule.group(1), {}) if rule else {}
+        movable = bool(args.displace) and name not in targets
         for item in walk_routing(words, start):
             kind, layer, taper = item[:3]
             if kind == "wire":
@@ -382,14 +385,14 @@ def main():
                     width = default_widths[layer]
                 else:
                     width = net_widths.get(layer, default_widths.get(layer, 0))
-                add_shape(layer, wire_rect(item[3], item[4], width), name)
+                add_shape(layer, wire_rect(item[3], item[4], width), name, movable)
             elif kind == "via":
                 for via_layer, rects in via_shapes[item[4]].items():
                     for rect in rects:
                         add_shape(via_layer, shift(rect, *item[3]), (name, item[3]) if via_layer in CUT_LAYERS
-                                  else name)
+                                  else name, movable)
             else:
-                add_shape(layer, shift(item[4], *item[3]), name)
+                add_shape(layer, shift(item[4], *item[3]), name, movable)
 
     for statement in statements(sections["SPECIALNETS"]):
         words = statement.split()
@@ -458,11 +461,17 @@ def main():
                 owner = f"{words[1]}/obstruction"
             add_shape(layer, rect, owner)
 
-    def conflicts(net, new_shapes, replaced_cut=None):
+    # Nets whose routing gives way to the new shapes, to be routed again
+    displaced = set()
+
+    def conflicts(net, new_shapes, replaced_cut=None, moved=None, near=None):
         for layer, rect in new_shapes:
             space = round(SPACING[layer] * units)
             for cell in cells_of((rect[0] - space, rect[1] - space, rect[2] + space, rect[3] + space)):
-                for other, owner in shapes.get((layer, cell), ()):
+                for other, owner, movable in shapes.get((layer, cell), ()):
+                    if movable and (overlaps(rect, other) or rect_distance(rect, other) < space):
+                        moved.add(owner[0] if isinstance(owner, tuple) else owner)
+                        continue
                     if layer in CUT_LAYERS:
                         if other == replaced_cut or other == rect:
                             continue
@@ -471,6 +480,9 @@ def main():
                     elif owner != net and (overlaps(rect, other) or rect_distance(rect, other) < space):
                         return f"{layer} {rect_distance(rect, other) / units:.3f} um from {owner}"
                     elif owner == net and 0 < rect_distance(rect, other) < space:
+                        if near is not None and layer not in CUT_LAYERS:
+                            near.append((layer, rect, other))
+                            continue
                         return f"{layer} {rect_distance(rect, other) / units:.3f} um from its own net"
         return None
 
@@ -506,7 +518,7 @@ def main():
                 rule = RULES.get(cut_layer)
                 if rule is None:
                     raise FixError(f"no rule to double a {cut_layer} cut on {net}")
-                cuts = 2
+                cuts = max(2, int(row.get("cuts") or 2))
                 while use * ARRAY_SHARE / cuts > TARGET_USE:
                     cuts += 1
                 key = ("via", cut_layer, (x, y))
@@ -516,64 +528,94 @@ def main():
                 pitch = round(rule["pitch"] * units)
                 old_name = row["name"]
                 old_cut = shift(via_shapes[old_name][cut_layer][0], x, y)
-                layouts = [(1, cuts), (cuts, 1)] + ([(2, 2)] if cuts <= 4 else [])
-                candidates = []
-                for rows_count, columns in layouts:
-                    if rows_count * columns < cuts:
-                        continue
-                    for column_at in range(columns):
-                        for row_at in range(rows_count):
-                            for lower in (rule["lower"], rule["lower"][::-1]):
-                                for upper in (rule["upper"], rule["upper"][::-1]):
-                                    width = columns * cut + (columns - 1) * (pitch - cut)
-                                    height = rows_count * cut + (rows_count - 1) * (pitch - cut)
-                                    origin = (width // 2 - cut // 2 - column_at * pitch,
-                                              height // 2 - cut // 2 - row_at * pitch)
-                                    words_via = ["-", "x", "+", "VIARULE", rule["rule"], "+", "CUTSIZE", str(cut),
-                                                 str(cut), "+", "LAYERS", *rule["layers"], "+", "CUTSPACING",
-                                                 str(pitch - cut), str(pitch - cut), "+", "ENCLOSURE",
-                                                 *(str(round(v * units)) for v in lower + upper), "+", "ROWCOL",
-                                                 str(rows_count), str(columns), "+", "ORIGIN", str(origin[0]),
-                                                 str(origin[1])]
-                                    candidates.append((rows_count, columns, origin, lower, upper, words_via))
-                chosen = None
-                reasons = collections.Counter()
-                for rows_count, columns, origin, lower, upper, words_via in candidates:
-                    shapes_via = generated_via_shapes(words_via, units)
-                    new_shapes = [(layer, shift(rect, x, y)) for layer, rects in shapes_via.items() for rect in rects]
-                    if cut_layer == "mcon":
-                        # The cuts must stand on the driver's own li1
-                        pin_li1 = [rect for layer, rect in driver_pins.get((driver_instance, driver_pin), [])
-                                   if layer == "li1"]
-                        li1 = [rect for layer, rect in new_shapes if layer == "li1"]
-                        if not all(covered(rect, pin_li1) for rect in li1):
-                            reasons["li1 of the pin too small"] += 1
+                # A planned row may fall back to fewer cuts, down to the plan
+                fewest = int(row.get("min_cuts") or cuts)
+                for cuts in range(cuts, min(fewest, cuts) - 1, -1):
+                    layouts = [(1, cuts), (cuts, 1)] + ([(2, 2)] if cuts <= 4 else [])
+                    # Rows that give way may also stand a few nm across the old
+                    # cut, since the router's cut can sit off the bar's middle
+                    shifts = [0] + ([sign * step for step in (5, 10, 15, 20, 30) for sign in (1, -1)]
+                                    if args.displace else [])
+                    candidates = []
+                    for rows_count, columns in layouts:
+                        if rows_count * columns < cuts:
                             continue
-                        new_shapes = [(layer, rect) for layer, rect in new_shapes if layer != "li1"]
-                    problem = conflicts(net, new_shapes, old_cut)
-                    if problem:
-                        reasons[problem] += 1
-                        continue
-                    # Prefer the smallest added metal outside the old via's own
-                    added = 0
-                    for layer, rect in new_shapes:
-                        if layer in CUT_LAYERS:
+                        for column_at, row_at, across in ((c, r, a) for c in range(columns) for r in range(rows_count)
+                                                          for a in shifts):
+                                for lower in (rule["lower"], rule["lower"][::-1]):
+                                    for upper in (rule["upper"], rule["upper"][::-1]):
+                                        width = columns * cut + (columns - 1) * (pitch - cut)
+                                        height = rows_count * cut + (rows_count - 1) * (pitch - cut)
+                                        origin = (width // 2 - cut // 2 - column_at * pitch + (across if columns == 1 else 0),
+                                                  height // 2 - cut // 2 - row_at * pitch + (across if columns > 1 else 0))
+                                        words_via = ["-", "x", "+", "VIARULE", rule["rule"], "+", "CUTSIZE", str(cut),
+                                                     str(cut), "+", "LAYERS", *rule["layers"], "+", "CUTSPACING",
+                                                     str(pitch - cut), str(pitch - cut), "+", "ENCLOSURE",
+                                                     *(str(round(v * units)) for v in lower + upper), "+", "ROWCOL",
+                                                     str(rows_count), str(columns), "+", "ORIGIN", str(origin[0]),
+                                                     str(origin[1])]
+                                        candidates.append((rows_count, columns, origin, lower, upper, words_via))
+                    chosen = None
+                    reasons = collections.Counter()
+                    for rows_count, columns, origin, lower, upper, words_via in candidates:
+                        shapes_via = generated_via_shapes(words_via, units)
+                        new_shapes = [(layer, shift(rect, x, y)) for layer, rects in shapes_via.items() for rect in rects]
+                        if cut_layer == "mcon":
+                            # The cuts must stand on the driver's own li1
+                            pin_li1 = [rect for layer, rect in driver_pins.get((driver_instance, driver_pin), [])
+                                       if layer == "li1"]
+                            li1 = [rect for layer, rect in new_shapes if layer == "li1"]
+                            if not all(covered(rect, pin_li1) for rect in li1):
+                                reasons["li1 of the pin too small"] += 1
+                                continue
+                            new_shapes = [(layer, rect) for layer, rect in new_shapes if layer != "li1"]
+                        moved = set()
+                        near = [] if args.displace else None
+                        problem = conflicts(net, new_shapes, old_cut, moved, near)
+                        # A gap to the net's own metal under the spacing is
+                        # filled with a patch over both, if that fits
+                        fills = []
+                        pending = list(near or []) if not problem else []
+                        while pending and not problem:
+                            layer, rect, other = pending.pop()
+                            box = (min(rect[0], other[0]), min(rect[1], other[1]),
+                                   max(rect[2], other[2]), max(rect[3], other[3]))
+                            more = []
+                            problem = conflicts(net, [(layer, box)], old_cut, moved, more)
+                            if problem or len(fills) > 8:
+                                problem = f"fill: {problem or 'too many gaps'}"
+                                break
+                            fills.append((layer, box))
+                            pending.extend(more)
+                        if problem:
+                            reasons[problem] += 1
                             continue
-                        old = [shift(r, x, y) for r in via_shapes[old_name].get(layer, [])]
-                        area = (rect[2] - rect[0]) * (rect[3] - rect[1])
-                        for other in old:
-                            ix = max(0, min(rect[2], other[2]) - max(rect[0], other[0]))
-                            iy = max(0, min(rect[3], other[3]) - max(rect[1], other[1]))
-                            area -= ix * iy
-                        added += area
-                    if chosen is None or (rows_count * columns, added) < chosen[0]:
-                        chosen = ((rows_count * columns, added), rows_count, columns, origin, lower, upper,
-                                  words_via, new_shapes)
+                        # Prefer the smallest added metal outside the old via's own
+                        added = 0
+                        for layer, rect in new_shapes:
+                            if layer in CUT_LAYERS:
+                                continue
+                            old = [shift(r, x, y) for r in via_shapes[old_name].get(layer, [])]
+                            area = (rect[2] - rect[0]) * (rect[3] - rect[1])
+                            for other in old:
+                                ix = max(0, min(rect[2], other[2]) - max(rect[0], other[0]))
+                                iy = max(0, min(rect[3], other[3]) - max(rect[1], other[1]))
+                                area -= ix * iy
+                            added += area
+                        if chosen is None or (rows_count * columns, len(moved), len(fills), added) < chosen[0]:
+                            chosen = ((rows_count * columns, len(moved), len(fills), added), rows_count, columns,
+                                      origin, lower, upper, words_via, new_shapes, moved, fills)
+                    if chosen is not None:
+                        break
                 if chosen is None:
                     unfixed.append((net, row, f"no room for {cuts} cuts: " +
                                     ", ".join(f"{k} {v}" for k, v in reasons.most_common())))
                     continue
-                _, rows_count, columns, origin, lower, upper, words_via, new_shapes = chosen
+                _, rows_count, columns, origin, lower, upper, words_via, new_shapes, moved, fills = chosen
+                displaced.update(moved)
+                for layer, box in fills:
+                    edits[net][("patch", layer, (x, y), (box[0] - x, box[1] - y, box[2] - x, box[3] - y))] = True
+                    add_shape(layer, box, net)
                 via_name = (f"em_{rule['rule']}_{rows_count}x{columns}_{origin[0]}_{origin[1]}_"
                             + "_".join(str(round(v * units)) for v in lower + upper)).replace("-", "m")
                 words_via[1] = via_name
@@ -595,7 +637,9 @@ def main():
                 p0 = (x, y)
                 p1 = (round(float(row["x1"]) * units), round(float(row["y1"]) * units))
                 key = ("wire", layer, tuple(sorted((p0, p1))))
-                problem = conflicts(net, [(layer, wire_rect(p0, p1, width))])
+                moved = set()
+                problem = conflicts(net, [(layer, wire_rect(p0, p1, width))], moved=moved)
+                displaced.update(moved if not problem else ())
                 if problem:
                     unfixed.append((net, row, f"no room for a {width / units:.2f} um wire: {problem}"))
                     continue
@@ -643,6 +687,10 @@ def main():
                         items.append(("wire", layer, taper, a, b))
                 continue
             items.append(item)
+        for key in edits[name]:
+            if key[0] == "patch":
+                items.append(("patch", key[1], None, key[2], key[3]))
+                done.add(key)
         missing = set(edits[name]) - done
         if missing:
             raise FixError(f"{name}: {len(missing)} edits found no place in the routing: {sorted(missing)[:3]}")
@@ -694,6 +742,13 @@ def main():
     with open(args.plan, "w") as stream:
         stream.write("\n".join(header + plan) + "\n")
 
+    if args.unfixed:
+        with open(args.unfixed, "w") as stream:
+            stream.write("".join(f"{net}\t{row['layer']}\t{row['x']}\t{row['y']}\n" for net, row, _ in unfixed))
+    if args.displace:
+        with open(args.displace, "w") as stream:
+            stream.write("".join(f"{name}\n" for name in sorted(displaced)))
+        report.append(f"EM: {len(displaced)} nets give way and are routed again")
     for line in report:
         print(line)
     for net, row, reason in unfixed:
