@@ -375,7 +375,8 @@ def main():
             continue
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
         net_widths = rules.get(rule.group(1), {}) if rule else {}
-        movable = bool(args.displace) and name not in targets
+        # Clock nets never give way, since their drivers' rows would go too
+        movable = bool(args.displace) and name not in targets and "+ USE CLOCK" not in statement
         for item in walk_routing(words, start):
             kind, layer, taper = item[:3]
             if kind == "wire":
