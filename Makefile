@@ -81,6 +81,9 @@ include em/cuts.mk
 # Release 2.0, release 1.1's netlist laid out again
 include layout2/layout2.mk
 
+# Release 2.1, release 2.0's placement with a shallow clock tree
+include layout21/layout21.mk
+
 # Equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_DIR)/coreg.v
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
@@ -145,16 +148,19 @@ $(BENCH_STAMP):
 	test $$failed -eq 0
 	touch $@
 
-# Own tests of the scripts, and the release 1.1 cfg_reset run on a register
-# file that keeps a read response through a cfg reset
+# Own tests of the scripts, the release 1.1 cfg_reset run on a register
+# file that keeps a read response through a cfg reset, and the driver cut
+# check on small DEFs with a cut missing
 test: lib
 	bash tests/cell_list.sh $(BUILD)/lib
 	bash tests/cfg_reset_read.sh $(BUILD)
+	bash tests/driver_cuts.sh
 
 # Sign-off, after the layout stages of flow/flow.mk where it is present
 SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final handoff eco-final eco-handoff em-final em-handoff \
-                          cuts-final cuts-handoff layout2-final layout2-gate layout2-handoff)
-SIGNOFF_JOBS ?= 6
+                          cuts-final cuts-handoff layout2-final layout2-gate layout2-handoff \
+                          layout21-final layout21-gate layout21-handoff)
+SIGNOFF_JOBS ?= 5
 
 signoff-design:
 	signoff run signoff/coreg.toml --only lock,design --out $(BUILD)/signoff_design
@@ -165,26 +171,32 @@ signoff-function:
 signoff-early: pnr-place
 	signoff run signoff/coreg.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
-# The whole sign-off of release 1.0, of the release 1.1 ECO, of the release
-# 1.2 fix, of release 1.3 and of release 2.0, each followed by the
-# project's own checks on its layout. The sign-off runs go one at a time,
-# and each layout's own checks run beside the next one's sign-off.
+# The whole sign-off of releases 1.0 to 2.1, each followed by the
+# project's own checks on its layout. A sign-off takes up to 14 GB, so
+# three run side by side on a 48 GB machine, each with a third of the
+# cores, and a layout's own checks run in its slot once its sign-off ends.
 # Every step runs whatever the verdicts before it were, and the target
 # fails if any fails.
 SIGNOFF_RELEASES := coreg:own-checks coreg_eco:eco-own-checks coreg_em:em-own-checks \
-                    coreg_cuts:cuts-own-checks coreg_v2:layout2-own-checks
+                    coreg_cuts:cuts-own-checks coreg_v2:layout2-own-checks coreg_v21:layout21-own-checks
+SIGNOFF_SLOTS ?= 3
 
 signoff: lib synth eco-synth eco-cone $(SIGNOFF_FLOW_TARGETS)
 	@mkdir -p $(BUILD)/signoff_logs
-	status=0; checks=""; \
+	status=0; running=0; \
+	for release in $(SIGNOFF_RELEASES); do \
+	    if [ $$running -ge $(SIGNOFF_SLOTS) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	    config=$${release%%:*}; target=$${release#*:}; \
+	    { signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) >$(BUILD)/signoff_logs/$$config.log 2>&1; verdict=$$?; \
+	      $(MAKE) --no-print-directory $$target >$(BUILD)/signoff_logs/$$target.log 2>&1; checks=$$?; \
+	      exit $$((verdict | checks)); } & \
+	    running=$$((running + 1)); \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	for release in $(SIGNOFF_RELEASES); do \
 	    config=$${release%%:*}; target=$${release#*:}; \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
-	    $(MAKE) --no-print-directory $$target >$(BUILD)/signoff_logs/$$target.log 2>&1 & checks="$$checks $$!:$$target"; \
-	done; \
-	for check in $$checks; do \
-	    wait $${check%%:*} || status=1; \
-	    echo "== $${check#*:}"; tail -n 12 $(BUILD)/signoff_logs/$${check#*:}.log; \
+	    echo "== $$config"; grep -E '^(SIGNOFF|PASS|FAIL|N/A|OPEN)' $(BUILD)/signoff_logs/$$config.log | tail -n 40; \
+	    echo "== $$target"; tail -n 12 $(BUILD)/signoff_logs/$$target.log; \
 	done; \
 	exit $$status
 
@@ -206,7 +218,7 @@ ci:
 	$(call ci_step,equivalence of the placed netlist,$(MAKE) --no-print-directory equiv-place)
 	$(call ci_step,early sign-off,$(MAKE) --no-print-directory signoff-early)
 	$(call ci_step,floorplan and scan check,$(MAKE) --no-print-directory pnr-check)
-	$(call ci_step,release 2.0 layout to placement and early sign-off,$(MAKE) --no-print-directory layout2-early)
+	$(call ci_step,release 2.1 clock tree on release 2.0's placement and early sign-off,$(MAKE) --no-print-directory layout21-early)
 
 clean-stamps:
 	rm -f $(BUILD)/*/.stamp-*

@@ -1,0 +1,216 @@
+# Clock trees for core_clk and cfg_clk, on drivers planned with three cuts
+
+source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+proc read_table {path} {
+  set in [open $path r]
+  set header {}
+  set rows {}
+  while {[gets $in line] >= 0} {
+    if {[string match #* $line]} continue
+    set fields [split $line \t]
+    if {$header eq ""} {
+      set header $fields
+      continue
+    }
+    set row {}
+    foreach key $header value $fields {
+      dict set row $key $value
+    }
+    lappend rows $row
+  }
+  close $in
+  return $rows
+}
+
+# Cut budget and calibration
+set budget {}
+foreach row [read_table $::env(CUT_BUDGET)] {
+  dict set budget [dict get $row cell] $row
+}
+set ratio {}
+foreach row [read_table $::env(CALIBRATION)] {
+  dict set ratio [dict get $row class] [dict get $row p95]
+}
+
+# SRAM clock pins
+#
+# Taken off while the tree is built, and given a clkbuf_4 leaf each beside
+# the pin afterwards, as in release 2.0.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} continue
+    lappend sram_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# Tree
+#
+# The session reads a Liberty copy in which each tree cell's output limit
+# is its planned load at three cuts over the calibration, so the builder's
+# own limit, at a share of one, is the plan (clkbuf_16 96 fF, clkinv_8
+# 134 fF estimated). Every tree cell keeps a free site on either side, so
+# that the routes of its neighbours stay clear of the driver's via arrays.
+set tree_cells [lmap cell [setting CTS_CELLS {clkinv_4 clkinv_8 clkbuf_4 clkbuf_8 clkbuf_16}] { string cat sky130_fd_sc_hd__ $cell }]
+set_placement_padding -masters $tree_cells -left 1 -right 1
+unset_dont_use $clock_only_cells
+clock_tree_synthesis -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_size [setting CTS_CLUSTER_SIZE 64] -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER 300] \
+  -sink_buffer_max_cap_derate 1.0 -max_sink_slew 0.25 -apply_ndr none
+set_dont_use $clock_only_cells
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SRAM leaves
+#
+# A leaf inverter's input is the inverted clock, so a macro that taps the
+# net ahead of one takes an inverter too.
+set tap_masters [dict create 0 [$db findMaster sky130_fd_sc_hd__clkbuf_4] 1 [$db findMaster sky130_fd_sc_hd__clkinv_4]]
+foreach iterm $sram_clocks {
+  set macro [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  regsub {u_sram$} [$macro getName] "" wrapper
+  lassign [center [$iterm getBBox]] px py
+  set best ""
+  foreach inst [$block getInsts] {
+    if {[string first $wrapper [$inst getName]] != 0 || [$inst findITerm CLK] eq "NULL"} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL"} continue
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+      lassign [center [[$driver getInst] getBBox]] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      set inverted [string match *clkinv* [[[$driver getInst] getMaster] getName]]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance [$input getNet] $inverted]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf clock for [$macro getName]/$pin"
+  }
+  set leaf_master [dict get $tap_masters [lindex $best 2]]
+  set output [expr {[lindex $best 2] ? "Y" : "X"}]
+  set name [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]_$pin
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm $output] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$px - [$leaf_master getWidth] / 2}] [expr {$py - [$leaf_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "SRAM leaf [$macro getName]/$pin: [$leaf_master getName] fed from [[lindex $best 1] getName]"
+}
+global_connect
+detailed_placement
+
+set clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Balance between the clocks
+#
+# cfg_clk has a tenth of the sinks and comes out earlier, so its root gets
+# a chain of buffers until the mean arrivals at the slow corner agree.
+proc delay_root {clock} {
+  set port [$::block findBTerm $clock]
+  set location [list [ord::dbu_to_microns [[$port getBBox] xMin]] [ord::dbu_to_microns [[$::block getCoreArea] yMin]]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [[$port getNet] getName] \
+    -buffer_name ${clock}_delay -net_name ${clock}_delay -location $location
+  estimate_parasitics -placement
+}
+set latency [dict create core_clk [mean_clock_arrival core_clk slow] cfg_clk [mean_clock_arrival cfg_clk slow]]
+set early [expr {[dict get $latency cfg_clk] < [dict get $latency core_clk] ? "cfg_clk" : "core_clk"}]
+set late [expr {$early eq "cfg_clk" ? "core_clk" : "cfg_clk"}]
+set step 0.0
+for {set count 0} {$count < 40} {incr count} {
+  set gap [expr {[dict get $latency $late] - [dict get $latency $early]}]
+  if {$gap < max(0.05, $step / 2)} break
+  delay_root $early
+  set before [dict get $latency $early]
+  dict set latency $early [mean_clock_arrival $early slow]
+  set step [expr {[dict get $latency $early] - $before}]
+  if {$step <= 0} break
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "mean clock arrival at the slow corner: core_clk %.3f ns, cfg_clk %.3f ns" \
+  [mean_clock_arrival core_clk slow] [mean_clock_arrival cfg_clk slow]]
+report_clock_skew
+
+# Tree nets and their plan
+#
+# Each driver's estimated load, times its class's calibration, is held
+# against the cell's planned load at its planned cuts.
+set ::env(TREE_NETS) $pnr_dir/8_tree_nets.tsv
+source [file join [file dirname [file normalize [info script]]] tree_nets.tcl]
+
+# A driver is planned with the fewest cuts, two at least, whose load
+# covers its estimate times its class's calibration. The cut stage lays
+# three where the bar holds them.
+set plan [open $pnr_dir/8_driver_plan.tsv w]
+puts $plan "# Generated by layout21/cts.tcl: the cuts that every clock tree driver was planned with"
+puts $plan "net\tdriver\tcell\tclass\testimate_ff\tswitched_ff\tplanned_ff\tuse\tcuts\trows"
+set worst {0 ""}
+set over 0
+set drivers 0
+set counts {}
+foreach row [read_table $pnr_dir/8_tree_nets.tsv] {
+  if {[dict get $row inverted] && [dict get $row class] in {leaf sram_leaf}} {
+    error "[dict get $row net] reaches registers with the clock inverted"
+  }
+  set cell [dict get $row cell]
+  if {![dict exists $budget $cell]} continue
+  set estimate [expr {1000 * [dict get $row estimate_pf]}]
+  set switched [expr {$estimate * [dict get $ratio [dict get $row class]]}]
+  set stack [dict get $budget $cell load_stack]
+  set rows [dict get $budget $cell cuts]
+  set cuts $rows
+  foreach count {2 3} {
+    if {$count <= $rows && $switched <= min([dict get $budget $cell load_$count], $stack)} {
+      set cuts $count
+      break
+    }
+  }
+  set planned [expr {min([dict get $budget $cell load_$cuts], $stack)}]
+  set use [expr {$switched / $planned}]
+  dict incr counts $cuts
+  puts $plan [join [list [dict get $row net] [dict get $row driver] $cell [dict get $row class] \
+    [format %.1f $estimate] [format %.1f $switched] [format %.1f $planned] [format %.3f $use] $cuts $rows] \t]
+  incr drivers
+  if {$use > [lindex $worst 0]} {
+    set worst [list $use "[dict get $row net] ($cell, [format %.1f $switched] fF)"]
+  }
+  if {$use > 1.0} {
+    incr over
+  }
+}
+close $plan
+puts [format "clock drivers against the cut budget: %d drivers, worst %.0f%% on %s, %d over" \
+  $drivers [expr {100 * [lindex $worst 0]}] [lindex $worst 1] $over]
+puts "clock drivers by planned cuts: $counts"
+
+# Repair
+source [file join [file dirname [file normalize [info script]]] .. layout2 budget.tcl]
+repair_timing -setup -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+
+save_stage 8_cts
