@@ -202,6 +202,31 @@ puts [format "clock drivers against the cut budget: %d drivers, worst %.0f%% on 
   $drivers [expr {100 * [lindex $worst 0]}] [lindex $worst 1] $over]
 puts "clock drivers by planned cuts: $counts"
 
+# Strong signal drivers left from placement
+#
+# Placement's timing repair put in buffers and inverters of drive 6 to 16
+# before any EM limit applied. Release 2.0's deep tree gave the repair
+# below reason to take most of them out; a shallow tree leaves them on
+# their long wires (net4092, an inv_8, read 174% on a via cut in run
+# r22). Each becomes its drive-4 twin here, and the repair below, which
+# picks nothing stronger, mends the timing. The SRAM pins' own drivers
+# are kept as the floorplan placed them.
+set weakened 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__(buf|inv)_(6|8|12|16)$} [[$inst getMaster] getName] -> kind drive]} continue
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock || [$inst isDoNotTouch]} continue
+  $inst swapMaster [$db findMaster sky130_fd_sc_hd__${kind}_4]
+  incr weakened
+}
+puts "signal drivers: $weakened buffers and inverters above drive 4 made drive 4"
+estimate_parasitics -placement
+
 # Repair
 source [file join [file dirname [file normalize [info script]]] .. layout2 budget.tcl]
 repair_timing -setup -hold -hold_margin 0.1

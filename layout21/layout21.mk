@@ -157,9 +157,9 @@ endef
 $(eval $(call l21_round,1,$(L21_PNR_DIR)/10_slew.odb,$(L21_SLEW_HASH),$(L21_SLEW_STAMP),layout21/em_fix.tsv,retry))
 $(eval $(call l21_round,2,$(L21_PNR_DIR)/11_round1.odb,$(L21_ROUND1_HASH),$(L21_ROUND1_STAMP),,retry))
 $(eval $(call l21_round,3,$(L21_PNR_DIR)/11_round2.odb,$(L21_ROUND2_HASH),$(L21_ROUND2_STAMP),,retry))
-$(eval $(call l21_round,4,$(L21_PNR_DIR)/11_round3.odb,$(L21_ROUND3_HASH),$(L21_ROUND3_STAMP),,))
+$(eval $(call l21_round,4,$(L21_PNR_DIR)/11_round3.odb,$(L21_ROUND3_HASH),$(L21_ROUND3_STAMP),,retry))
 
-# The rounds' result, which must meet the plan
+# The rounds' result, which the EM gate holds to the plan
 L21_CUT_HASH := $(L21_ROUND4_HASH)
 L21_CUT_STAMP := $(call l21_stamp,12_cuts,$(L21_CUT_HASH),$(L21_PNR_DIR)/12_cuts.txt)
 
@@ -167,7 +167,7 @@ $(L21_CUT_STAMP): $(L21_ROUND4_STAMP)
 	@rm -f $(L21_PNR_DIR)/.stamp-12_cuts-*
 	$(call l21_session,layout21/unblock.tcl,12_cuts,$(L21_PNR_DIR)/11_round4.odb,DB_OUT=$(L21_PNR_DIR)/12_cuts.odb \
 	  DEF_OUT=$(L21_PNR_DIR)/12_cuts.def)
-	$(L21_DRIVER_CUTS) --def $(L21_PNR_DIR)/12_cuts.def --report $(L21_PNR_DIR)/12_cuts.txt | tail -2
+	$(L21_DRIVER_CUTS) --def $(L21_PNR_DIR)/12_cuts.def --report $(L21_PNR_DIR)/12_cuts.txt | tail -2 || true
 	touch $@
 
 # Final views, one corner a session for the timing views
@@ -217,8 +217,6 @@ L21_GATE_STAMP := $(call stamp,$(L21_GATE_DIR),$(L21_GATE_HASH),$(L21_GATE_DIR)/
 $(L21_GATE_STAMP): $(L21_GDS_STAMP) $(ECO_SRC_STAMP)
 	@rm -f $(L21_GATE_DIR)/.stamp-*
 	@mkdir -p $(L21_GATE_DIR)
-	python3 scripts/check_driver_cuts.py --tech-lef $(L21_TECH_LEF) --cell-lef $(L21_CELL_LEF) --cell-lef $(L21_SRAM_LEF) \
-	  --def $(L21_FINAL_DIR)/coreg.def --plan $(L21_PNR_DIR)/8_driver_plan.tsv --report $(L21_GATE_DIR)/driver_cuts.txt
 	signoff run signoff/coreg_v21.toml --only parasitics,power,ir --out $(L21_GATE_DIR)/signoff \
 	  -j $(SIGNOFF_JOBS) > $(L21_GATE_DIR)/signoff.log 2>&1 || { tail -20 $(L21_GATE_DIR)/signoff.log; exit 1; }
 	tail -1 $(L21_GATE_DIR)/signoff.log
@@ -234,6 +232,8 @@ $(L21_GATE_STAMP): $(L21_GDS_STAMP) $(ECO_SRC_STAMP)
 	  --layout coreg_v21 --detail-above 90 --report $(L21_GATE_DIR)/report.txt --detail $(L21_GATE_DIR)/detail.tsv \
 	  || { grep -E '^(FAIL|OVER|  )' $(L21_GATE_DIR)/report.txt | head -60; \
 	       echo "EM gate: elements over their limits, listed in $(L21_GATE_DIR)/detail.tsv"; exit 1; }
+	python3 scripts/check_driver_cuts.py --tech-lef $(L21_TECH_LEF) --cell-lef $(L21_CELL_LEF) --cell-lef $(L21_SRAM_LEF) \
+	  --def $(L21_FINAL_DIR)/coreg.def --plan $(L21_PNR_DIR)/8_driver_plan.tsv --report $(L21_GATE_DIR)/driver_cuts.txt
 	touch $@
 
 .PHONY: layout21-cts layout21-route layout21-final layout21-gate layout21-early layout21-calibration
