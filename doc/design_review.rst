@@ -429,3 +429,62 @@ R15  (From the layout, not the review.) A limit on every      high     The blank
      over their limits (117.5%). Three passes of it left               with the workload's activity passes at 99.0%
      2,811 nets over and setup at -9.1 ns
 ==== ======================================================== ======== ============================================================ ============================== ==========
+
+Review of the release 2.1 plan
+==============================
+
+Release 2.1 rebuilds release 2.0's clock tree on drivers planned with
+several cuts (the specification's "Clock tree", Release 2.1, "Signal
+drivers" and "Layout of release 2.1"). The plan was reviewed with only
+the requirements, the kit's technology LEF, cell LEF and Liberty, the
+changed sections and the release's targets in hand. The review
+recomputed the limits at 100 C, the mcon and via counts on every tree
+cell's bar, every column of the budget table, the worked example, the
+stack cap of 0.496 mA, the load limits over 1.639, the typical slews and
+the Elmore figure, and found them right. Its findings are about what the
+plan did not cover. Trial trees and the first routed trials
+were built while the review was under way (run r22 lists them). The
+layout of run r22 was built after it, with the fixes below.
+
+==== ======================================================== ======== ============================================================ ============================== ==========
+Item Failing case                                             Severity Fix                                                          Covered by                     Status
+==== ======================================================== ======== ============================================================ ============================== ==========
+V1   The sink end is not budgeted: a register's single via    high     Left to the routed check, which charges each sink element    r22 (gate: sink mcon 47.9%)    fixed
+     carries its pin and twice the net's whole coupling,               with the net's whole coupling. The gate reports the worst
+     79% to 98% for a clkbuf_8 or clkinv_8 net at its planned          clock element of every class
+     load
+V2   No polarity rule: an SRAM tap ahead of a leaf inverter   high     A macro that taps the net ahead of a leaf inverter takes a   r22 (14 SRAM taps, all         fixed
+     is clocked half a cycle off, and an odd inversion ahead           clkinv_4. The tree stage walks every clock net from its      clkinv_4; no net inverted)
+     of a clock gate puts its latch in the wrong phase                 port and stops on a net that reaches a register, a macro
+                                                                       or a clock gate inverted
+V3   The cfg_clk chain and the root called release 2.0's:     high     The chain is grown afresh each run until the mean arrivals   r22 (tree stage: core_clk      fixed
+     kept as sized, cfg_clk lands 4 ns late; the root's                agree within 50 ps. The root's reason is the sharpest edge   3.769 ns, cfg_clk 3.731 ns)
+     reason ("largest current") is wrong                               into the long root net
+V4   The calibration's tail, larger nets than it was taken    high     The EM gate on the routed 2.1 layout decides, with every     r22 (gate: clock via 99.4%,    open
+     on, or a tapered first piece push the via2 and 0.17 um            element over 90% on the committed list. The calibration      met2 97.9%)
+     met1 stack over 90%                                               is repeated on the 2.1 tree in the record
+V5   The clock gates are outside the budget (sdlclkp_4 at     high     The gates are planned like tree cells (sdlclkp_1 to 4 in     r22 (driver cut check covers   fixed
+     150 fF reads 98% of a single via cut)                             the cut budget), get their access window and their rows,     the 3 gates)
+                                                                       and the driver cut check covers them
+V6   Nets displaced by the rows are rerouted after the ECO    high     The driver cut stage runs right after detailed routing,      r22                            fixed
+     rounds, with no repair after them                                 and the ECO rounds of release 2.0 follow it. The clock
+                                                                       nets and their cells are kept out of those rounds, so
+                                                                       the rows stay
+V7   The 1.25 share assumes one array; an added via beside    medium   The router's via is replaced by one generated via of the     r22 (driver cut check)         fixed; the
+     the router's would read 131% by the loop rule. A row              row, never added beside it. The uneven feed along li1 is                                    li1 feed is
+     fed from one end of the li1 bar puts about 74% on the             not modelled: the output's fingers join the bar along its                                   listed
+     end cut                                                           length, not at one end, and the check keeps the method's
+                                                                       share
+V8   Leaf slew at typical rests on one ratio; slew inside     medium   Sign-off's clock slew and signal slew checks judge both      r22 (sign-off clocks and       fixed
+     the tree is not set (clkbuf_4 at 230 fF reads 1.05 ns at                                                                       electrical checks pass)
+     the slow corner)
+V9   Repair may still size gates to drive 8 (nor2_8 at 100 fF medium   The gate lists every signal element over 90% from the 2.1    r22 (gate: net2341 via         open
+     reads 130%); em_fix.tsv from 2.0 goes stale                       layout itself, and the list is applied by the cut stage's    97.7%, list empty)
+                                                                       method
+V10  Pin access under the blockages is tight, and an          medium   The blockages leave the bar open within 0.17 um of it, and   r22 (no pin without access,    fixed
+     inverter's input sits inside the blocked ring                     an inverter's input is blocked only where it would crowd     2 of 1,024 drivers routed
+                                                                       the row. A driver that finds no room is routed again with    again)
+                                                                       its blockages and a blockage on its old first via
+V11  The load share of 0.10 and the skew row are not stated   low      The share is 1.0 on the Liberty copy, and the skew row is    the section                    fixed
+                                                                       in the table
+==== ======================================================== ======== ============================================================ ============================== ==========

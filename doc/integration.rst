@@ -477,6 +477,17 @@ The one item without margin is net2506's trunk cut, a repair inverter's
 net at 0.3778 mA against 0.3779 mA. It passes, and a second cut there is
 the first thing to do in a later metal revision.
 
+Release 2.1 (in work)
+=====================
+
+Release 2.1 keeps release 2.0's placement, pins and abstract and rebuilds
+the clock tree for a short insertion delay (run r22). It is not released
+and writes no hand-off views yet. Its last layout gives a mean arrival of
+about 3.8 ns at the slow corner by the tree stage's timer (release 1.3:
+3.48 ns, release 2.0: 8.09 ns by sign-off), so its timing views will move
+back towards release 1.3's. The figures per corner, the views' changes
+and the EM margins by class will be given here when it is released.
+
 Latency and throughput
 ======================
 

@@ -664,6 +664,154 @@ mcon and first via a second cut from the kit's generate rules (a via of
 two cuts) where the spacing rules leave room, as release 1.3 did, so the
 single-cut budget above is a floor.
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.0 met every limit with a tree of 2,419 buffers in 26 to 33
+levels and a mean arrival of 8.09 ns at the slow corner (run r21). The
+depth came from planning every driver for one cut. The 5% derates then
+act on an 8 ns path, hold pays for them on every branch that two
+registers do not share, and the port budgets move by 4.6 ns against
+release 1.3. Release 2.1 plans each driver's output with three cuts on
+its mcon and its first via, and sizes the tree from that.
+
+A via of several cuts shares the current, and each cut is charged with
+1.25 times the mean (see "Limits at 100 C"), so k cuts carry k / 1.25
+times a single cut's current. The first via stands under the router's
+way up, which continues with one via2 cut (0.626 mA), one via3 cut
+(0.629 mA) and met1 and met2 at the clock rule's 0.17 um (0.620 mA). That
+stack caps every driver at 80% of 0.620 mA, 0.496 mA, whatever its cut
+count. ``layout21/cut_budget.py`` reads each cell's output li1 from the
+kit's LEF, finds the longest bar, and counts the mcons that fit in a
+row on it (0.17 um cuts at a 0.36 um pitch) and the via cuts that a met1
+strip over that row holds clear of the rails (0.15 um cuts at 0.32 um).
+With the method of "Clock tree" above, the largest switched load at 80%
+of each limit is:
+
+============ ====== ====== ======== ======== ======== ======== ======= ========
+Cell         mcons  vias   1 cut    2 cuts   3 cuts   stack    planned s at
+             on li1 on     (fF)     (fF)     (fF)     0.496 mA load    planned
+                    met1                              (fF)     (fF)    load (ps)
+============ ====== ====== ======== ======== ======== ======== ======= ========
+clkbuf_4     5      5      144      358      797      376      376     486
+clkbuf_8     9      9      90       204      435      213      213     156
+clkbuf_16    19     21     74       151      301      157      157     85
+clkinv_4     8      8      144      361      806      380      380     496
+clkinv_8     15     16     86       210      462      220      220     167
+clkinv_16    28     31     62       140      299      147      147     74
+============ ====== ====== ======== ======== ======== ======== ======= ========
+
+The clock gates (sdlclkp_1 to sdlclkp_4) drive tree nets too and are
+planned the same way. At three cuts the stack binds for every cell. Each
+tree driver is planned with the fewest cuts, two at least, whose load
+covers its calibrated estimate (with three where the stack binds anyway),
+and the cut stage lays three wherever the bar holds them. For example, a
+clkbuf_16 into 157 fF has s = 84.8 ps and carries 0.496 mA. Its three
+via cuts then carry 1.25 * 0.496 / 3 = 0.207 mA each, 55% of 0.378 mA, and
+its mcons 44% of 0.469 mA. The single via2 cut reads 79% and the 0.17 um
+met1 80%. A weak cell's planned load lies far beyond what the leaf slew
+allows (clkbuf_4 into 376 fF has a 486 ps edge), so for clkbuf_4 and
+clkinv_4 the slew, not the charge, sets the load.
+
+The tree builder prices a net from the placement, so its estimate has to
+be turned into the switched capacitance that the check charges. On
+release 2.0's routed clock nets (run r21's gate, 2,424 nets), the routed
+switched capacitance over the builder's estimate at the tree stage was:
+
+============ ===== ===== ======= ===== ===== ===== ============
+Class        Nets  Mean  Std dev Min   p95   Max   Mean
+                                                   estimate (fF)
+============ ===== ===== ======= ===== ===== ===== ============
+trunk        77    1.235 0.206   0.692 1.639 1.680 24.7
+branch       962   1.223 0.174   0.763 1.492 2.274 22.1
+leaf         1371  1.138 0.106   0.803 1.322 1.693 16.7
+SRAM leaf    14    0.988 0.037   0.948 1.082 1.082 8.0
+============ ===== ===== ======= ===== ===== ===== ============
+
+A net is trunk while it carries a tenth of its clock's sinks or more, a
+leaf where it reaches registers, an SRAM leaf where it reaches a macro
+clock pin, and a branch otherwise (``layout21/tree_nets.tcl`` and
+``layout21/calibrate.py``; ``make layout21-calibration`` makes the
+committed table again). The flat 1.5 of release 2.0 lay near the p95 of
+the branches. The tree stage now holds each driver's estimate times its
+class's p95 against the cell's planned load. The builder takes one load
+limit per cell, so the tree stage reads a Liberty copy whose tree cells'
+output limit is the planned load over the largest p95, 1.639
+(``layout21/tree_lib.py``).
+
+The cuts are part of the plan, not of the room that routing leaves. In
+release 2.0 the router reached 1,763 driver pins on li1 bars too narrow
+for a second cut. Three things reserve the room before detailed routing.
+Every tree cell is placed with a free site on either side. During routing
+met1 blockages cover a tree driver's output but for a 0.8 um window of
+the bar that holds the row (``layout21/pin_access.tcl``), so the router's
+own via lands in the window. The window sits at the end of the bar
+farthest from the cell's input, and on an inverter, whose input runs
+along the output bar, the input is blocked where its via would crowd a
+row through the window. The ECO rounds of release 2.0 repair timing,
+slew and antennas with the blockages in place and the clock nets and
+their cells left alone. Then the blockages
+go, and a stage replaces every mcon on a tree driver's output and every
+first via on the met1 it reaches (within 5 um of the mcons, or the
+nearest where the met1 runs further) with one generated via, a row of three
+cuts, or of two where the third has no room and the plan asks for two
+(``em/net_fix.py``). The row may stand up to 30 nm across the router's
+cut, which can sit a few nm off the bar's middle. Other nets' wires that
+the new rows touch are taken up and routed again with the rows in place,
+and a gap under the spacing between the new via's metal and the net's
+own metal is filled with a patch over both. A driver that still has no
+room is routed again with its blockages back and its old first via
+blocked. Rerouting can send a nearby clock net back to the router, so
+the stage repeats, four rounds at most. The EM gate counts the cuts at
+every tree driver against the plan with ``scripts/check_driver_cuts.py`` and fails
+on a driver with fewer.
+
+The tree itself is set from these figures:
+
+=========================== ================ ==============================================
+Setting                     Value            Reason
+=========================== ================ ==============================================
+Cells                       clkinv_4,        An inverter stage is faster than a buffer's
+                            clkinv_8,        two (buffers alone gave 4.9 to 5.6 ns in
+                            clkbuf_4,        trials). clkinv_16 has the smallest planned
+                            clkbuf_8,        load for its Liberty limit and is left out.
+                            clkbuf_16        The tree stage stops if a net reaches a
+                                             register or a clock gate inverted.
+Root buffer                 clkbuf_16        The sharpest edge into the long root net from
+                                             the port, within the same planned current.
+Load limit per net          planned load     clkbuf_16 96 fF, clkbuf_8 130 fF, clkinv_8
+                            over 1.639, at   134 fF, clkbuf_4 230 fF and clkinv_4 232 fF of
+                            a share of 1.0   the builder's estimate. For clkbuf_4 and
+                                             clkinv_4 the slew aim binds first.
+Sinks per cluster           64               Leaves then stop at the slew aim and the load
+                                             limit rather than at a count. Clusters of 24
+                                             in 80 um gave 16 to 20 levels and 4.6 ns.
+Cluster diameter            300 um
+Slew at the register pins   0.25 ns, slow    The builder aims at 4/5 of it, 0.2 ns at the
+                            corner           slow corner. Release 2.0's tree stage gave
+                                             161.8 ps at the slow corner where sign-off
+                                             read 102.8 ps at typical, so 0.2 ns should
+                                             stay within 150 ps at typical.
+Distance between buffers    not set          Set to 800 or 1500 um it changed nothing.
+Skew                        as before        The builder's own bound, as in every release.
+                                             Port register skew is judged at sign-off
+                                             against 0.25 ns.
+Trunk wire                  default width    A 96 fF net is about 450 um of met3
+                                             (0.157 ohm/um at 0.30 um). Its Elmore delay,
+                                             0.5 * 70 ohm * 90 fF = 3 ps, is small against
+                                             a stage's 0.25 ns, so the load, not the
+                                             resistance, spaces the buffers.
+=========================== ================ ==============================================
+
+The cfg_clk delay chain is grown as in release 2.0, one clkbuf_8 at a
+time at its root until the mean arrivals at the slow corner agree within
+50 ps, so its length follows the new core_clk tree. The SRAM leaves and
+the clock rule are release 2.0's, except that a macro which taps the net
+ahead of a leaf inverter takes a clkinv_4 in place of the clkbuf_4, to
+keep its clock's sense. Both clocks enter between u_lb3 and u_coef0 on
+the south edge, and the trunk rises through that channel and the gap
+below the band to the clock gates and the band's registers.
+
 Signal drivers
 --------------
 
@@ -702,6 +850,20 @@ registers beside the macros. The routed check, with the workload's own
 activity, decides. In run r20 one repair inverter left at placement put a
 cut at 100.3%, which the EM ECO gave a second cut, and the worst signal
 cut then read 99.97% of its limit (net2506).
+
+Release 2.1 keeps these repairs and adds two rules. Placement's own
+timing repair put in buffers and inverters of drive 6 to 16 before any EM
+limit applied. In release 2.0 the repair after the deep tree took most of
+them out, but the shallow tree of release 2.1 left 382 of them on long
+wires, and the first routed 2.1 layout put 137 elements over their
+limits, net4092 (an inv_8) at 174% on a via cut (run r22). So the tree
+stage makes every such signal buffer and inverter its drive-4 twin
+before its repair (1,953 cells), except the SRAM pins' own drivers. And every signal element
+that the gate puts above 90% of its limit gets a second cut, a split or
+a weaker driver before the release. In release 2.0 that was net2506's
+trunk M1M2_PR cut at 99.97%. The cuts go into ``layout21/em_fix.tsv``,
+which the first round of the driver cut stage applies together with the
+tree drivers' rows, with the same give-way and reroute of other nets.
 
 Floorplan
 =========
@@ -916,6 +1078,44 @@ The release must meet every target of releases 1.0 to 1.3 (timing in both
 modes, port skew, scan, slew, IR drop, cell list, hold share, outline,
 DRC, LVS and antenna), and no element may be over its electromigration
 limit, with no open item.
+
+Layout of release 2.1
+---------------------
+
+Release 2.1 starts from release 2.0's placed database, so the die, rows,
+pins, macro places, grid, scan chains and placed cells are 2.0's. The
+tree, the repairs and the routing are built anew (``layout21/``):
+
+================== ===========================================================
+Stage              Change from release 2.0
+================== ===========================================================
+Cut budget         ``layout21/cut_budget.py`` writes the table of "Clock
+                   tree", Release 2.1, with each cell's bar and access
+                   window, from the kit's LEF and fast Liberty.
+Clock tree         The settings of "Clock tree", Release 2.1, on a Liberty
+                   copy with the planned load limits. Tree cells keep a
+                   free site on either side. The stage writes every
+                   driver's planned cut count, and stops on a net that
+                   reaches a register or a clock gate inverted.
+Global and         Met1 blockages steer the router's via on every tree
+detailed route     driver into the access window of its bar. Otherwise as
+                   in release 2.0.
+ECO rounds         Release 2.0's three rounds, with the clock nets and
+                   the cells on them left alone.
+Driver cuts        The blockages go. Every mcon on a tree driver's output
+                   and every first via on its met1 become one generated
+                   via of three cuts, or of the planned two where a third
+                   has no room. Other nets' wires in the way are taken up
+                   and routed again, and a gap to the net's own metal
+                   under the spacing is filled. A clock net whose driver
+                   had no room is routed again with its blockages. Up to
+                   four rounds; the gate holds every driver to its plan.
+                   The first
+                   round also takes the committed list of signal elements
+                   over 90% in the gate.
+EM gate            Release 2.0's check, and the cut count at every tree
+                   driver against its plan.
+================== ===========================================================
 
 Electromigration
 ----------------

@@ -69,6 +69,10 @@ r21-release-2.0              SIGNOFF PASS,    +0.116   0        +0.119  --      
                              --release
                              (release 2.0
                              config)
+r22-layout21-first           EM gate fail (1  +0.130   --       +0.119  263 before repair,   router 0        not recorded
+                             driver below     (flow)            (flow)  337 after (all edges
+                             plan); sign-off                            with free tracks)
+                             antenna fail
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
