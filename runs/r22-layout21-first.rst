@@ -152,7 +152,8 @@ gatesim, bench, equiv and mutants, and failed antenna on one net::
     fail nets: 1 nets break an antenna rule: net4521 on met3 at remap28926/A (ratio 400.00, at most 400.00)
 
 The cut rounds' reroutes repair antennas without the route stage's margin
-of 30, which leaves such a net at the limit. @DRC@
+of 30, which leaves such a net at the limit. The run's DRC and LVS had not
+ended when this record was committed, so it states neither.
 
 Pictures of the last layout
 ===========================
