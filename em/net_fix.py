@@ -388,10 +388,13 @@ def main():
                     width = net_widths.get(layer, default_widths.get(layer, 0))
                 add_shape(layer, wire_rect(item[3], item[4], width), name, movable)
             elif kind == "via":
+                # A via onto li1 stands on a cell's pin, so a new route of
+                # its net comes back to the same place: it never gives way
+                on_pin = "li1" in via_shapes[item[4]]
                 for via_layer, rects in via_shapes[item[4]].items():
                     for rect in rects:
                         add_shape(via_layer, shift(rect, *item[3]), (name, item[3]) if via_layer in CUT_LAYERS
-                                  else name, movable)
+                                  else name, movable and not on_pin)
             else:
                 add_shape(layer, shift(item[4], *item[3]), name, movable)
 

@@ -154,7 +154,7 @@ $$(L21_ROUND$(1)_STAMP): $(4)
 	touch $$@
 endef
 
-$(eval $(call l21_round,1,$(L21_PNR_DIR)/10_slew.odb,$(L21_SLEW_HASH),$(L21_SLEW_STAMP),layout21/em_fix.tsv,retry))
+$(eval $(call l21_round,1,$(L21_PNR_DIR)/10_slew.odb,$(L21_SLEW_HASH),$(L21_SLEW_STAMP),,retry))
 $(eval $(call l21_round,2,$(L21_PNR_DIR)/11_round1.odb,$(L21_ROUND1_HASH),$(L21_ROUND1_STAMP),,retry))
 $(eval $(call l21_round,3,$(L21_PNR_DIR)/11_round2.odb,$(L21_ROUND2_HASH),$(L21_ROUND2_STAMP),,retry))
 $(eval $(call l21_round,4,$(L21_PNR_DIR)/11_round3.odb,$(L21_ROUND3_HASH),$(L21_ROUND3_STAMP),,retry))
@@ -170,17 +170,32 @@ $(L21_CUT_STAMP): $(L21_ROUND4_STAMP)
 	$(L21_DRIVER_CUTS) --def $(L21_PNR_DIR)/12_cuts.def --report $(L21_PNR_DIR)/12_cuts.txt | tail -2 || true
 	touch $@
 
+# Elements over 90% of their limit in the EM gate of the run that the
+# list names, each given more cuts or a wider wire; other nets give way and
+# are routed again. An element that finds no room stops the flow.
+L21_EM_HASH := $(call hash,layout21/em_fix.tsv layout21/reroute.tcl $(L21_FIX_TOOLS),$(L21_CUT_HASH))
+L21_EM_STAMP := $(call l21_stamp,12_em,$(L21_EM_HASH),$(L21_PNR_DIR)/12_em_cuts.txt)
+
+$(L21_EM_STAMP): $(L21_CUT_STAMP)
+	@rm -f $(L21_PNR_DIR)/.stamp-12_em-*
+	$(call l21_fix,12_em_fix,$(L21_PNR_DIR)/12_cuts,layout21/em_fix.tsv)
+	$(call l21_stage,layout21/reroute.tcl,12_em,$(L21_PNR_DIR)/12_em_fix.odb, \
+	  DISPLACED=$(L21_PNR_DIR)/12_em_fix_displaced.txt RETRY= STAGE=12_em)
+	grep -E '^(reroute|antenna round)' $(L21_LOGS)/12_em.log
+	$(L21_DRIVER_CUTS) --def $(L21_PNR_DIR)/12_em.def --report $(L21_PNR_DIR)/12_em_cuts.txt | tail -2 || true
+	touch $@
+
 # Final views, one corner a session for the timing views
-L21_FINAL_HASH := $(call hash,flow/final.tcl $(PNR_RC_RULES),$(L21_CUT_HASH))
+L21_FINAL_HASH := $(call hash,flow/final.tcl $(PNR_RC_RULES),$(L21_EM_HASH))
 L21_FINAL_STAMP := $(call stamp,$(L21_PNR_DIR),13_final-$(L21_FINAL_HASH),\
                      $(foreach file,coreg.def coreg.odb coreg.v coreg.lef coreg.sdc coreg_slow.lib coreg_fast.lib,$(L21_FINAL_DIR)/$(file)))
 
-$(L21_FINAL_STAMP): $(L21_CUT_STAMP)
+$(L21_FINAL_STAMP): $(L21_EM_STAMP)
 	@rm -f $(L21_PNR_DIR)/.stamp-13_final-*
-	$(call l21_session,flow/final.tcl,13_final,$(L21_PNR_DIR)/12_cuts.odb)
+	$(call l21_session,flow/final.tcl,13_final,$(L21_PNR_DIR)/12_em.odb)
 	grep -v '^set_driving_cell' $(PNR_SDC) > $(L21_FINAL_DIR)/views.sdc
-	$(call l21_session,flow/final.tcl,13_final_slow,$(L21_PNR_DIR)/12_cuts.odb,CORNERS=slow SDC_FILE=$(L21_FINAL_DIR)/views.sdc)
-	$(call l21_session,flow/final.tcl,13_final_fast,$(L21_PNR_DIR)/12_cuts.odb,CORNERS=fast SDC_FILE=$(L21_FINAL_DIR)/views.sdc)
+	$(call l21_session,flow/final.tcl,13_final_slow,$(L21_PNR_DIR)/12_em.odb,CORNERS=slow SDC_FILE=$(L21_FINAL_DIR)/views.sdc)
+	$(call l21_session,flow/final.tcl,13_final_fast,$(L21_PNR_DIR)/12_em.odb,CORNERS=fast SDC_FILE=$(L21_FINAL_DIR)/views.sdc)
 	touch $@
 
 # GDS merge

@@ -80,7 +80,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $report_dir/[setting STAGE 10_reroute]_antenna.rpt]
   puts "antenna round $round: $violations nets"
   if {$violations == 0} break
-  repair_antennas -iterations 5
+  repair_antennas -iterations 5 -ratio_margin 30
 }
 if {$violations} {
   error "antenna violations after the reroute, see $report_dir/[setting STAGE 10_reroute]_antenna.rpt"
