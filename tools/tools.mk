@@ -21,3 +21,7 @@ SIM_RUN = bash tools/sim.sh threads=$(SIM_THREADS)
 
 # Equivalence of a netlist with the RTL
 EQUIV = bash tools/equiv.sh threads=$(EQUIV_THREADS)
+
+# Settings of the layout tool's own, outside OpenROAD's commands, which
+# layout scripts call by the procedures of this file
+PNR_HOOKS = $(CURDIR)/tools/pnr_hooks.tcl
