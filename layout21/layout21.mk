@@ -97,6 +97,15 @@ $(L21_SLEW_STAMP): $(L21_TRIM_STAMP)
 	grep -E '^ECO: ' $(L21_LOGS)/10_slew.log
 	touch $@
 
+# A fourth round of setup repair by sizing alone, with area to spend
+L21_SETUP_HASH := $(call hash,layout2/eco.tcl layout21/eco_round.tcl layout21/eco_setup.tcl layout2/budget.tcl tools/pnr_hooks.tcl $(PNR_RC_RULES),$(L21_SLEW_HASH))
+L21_SETUP_STAMP := $(call l21_stamp,10_setup,$(L21_SETUP_HASH))
+
+$(L21_SETUP_STAMP): $(L21_SLEW_STAMP)
+	$(call l21_stage,layout2/eco.tcl,10_setup,$(L21_PNR_DIR)/10_slew.odb,$(L21_ECO_ENV) ECO_ROUND=$(abspath layout21/eco_setup.tcl) ECO_STAGE=10_setup PNR_HOOKS=$(PNR_HOOKS))
+	grep -E '^(ECO: |worst slack)' $(L21_LOGS)/10_setup.log
+	touch $@
+
 # Planned cuts at the tree drivers
 #
 # The driver cut check lists every mcon on a driver's output and every
@@ -154,7 +163,7 @@ $$(L21_ROUND$(1)_STAMP): $(4)
 	touch $$@
 endef
 
-$(eval $(call l21_round,1,$(L21_PNR_DIR)/10_slew.odb,$(L21_SLEW_HASH),$(L21_SLEW_STAMP),,retry))
+$(eval $(call l21_round,1,$(L21_PNR_DIR)/10_setup.odb,$(L21_SETUP_HASH),$(L21_SETUP_STAMP),,retry))
 $(eval $(call l21_round,2,$(L21_PNR_DIR)/11_round1.odb,$(L21_ROUND1_HASH),$(L21_ROUND1_STAMP),,retry))
 $(eval $(call l21_round,3,$(L21_PNR_DIR)/11_round2.odb,$(L21_ROUND2_HASH),$(L21_ROUND2_STAMP),,retry))
 $(eval $(call l21_round,4,$(L21_PNR_DIR)/11_round3.odb,$(L21_ROUND3_HASH),$(L21_ROUND3_STAMP),,retry))
