@@ -862,8 +862,11 @@ before its repair (1,953 cells), except the SRAM pins' own drivers. And every si
 that the gate puts above 90% of its limit gets a second cut, a split or
 a weaker driver before the release. In release 2.0 that was net2506's
 trunk M1M2_PR cut at 99.97%. The cuts go into ``layout21/em_fix.tsv``,
-which the first round of the driver cut stage applies together with the
-tree drivers' rows, with the same give-way and reroute of other nets.
+which a stage after the driver cut rounds applies, with the same
+give-way and reroute of other nets. Clock elements above 90% (branch
+vias of a leaf net, a 0.14 um taper at a driver) go into the same list.
+The list is taken from the gate of the layout it mends: applied to the
+input of the cut rounds, most of run r22's elements had moved by then.
 
 Floorplan
 =========
@@ -1101,18 +1104,27 @@ Global and         Met1 blockages steer the router's via on every tree
 detailed route     driver into the access window of its bar. Otherwise as
                    in release 2.0.
 ECO rounds         Release 2.0's three rounds, with the clock nets and
-                   the cells on them left alone.
+                   the cells on them left alone, and a fourth that
+                   repairs setup by sizing alone, with leave to spend up
+                   to 20 times a gain's share of the period in area, so
+                   that no repeater is added (``layout21/eco_setup.tcl``;
+                   run r23 compares the repairs that were tried).
 Driver cuts        The blockages go. Every mcon on a tree driver's output
                    and every first via on its met1 become one generated
                    via of three cuts, or of the planned two where a third
                    has no room. Other nets' wires in the way are taken up
                    and routed again, and a gap to the net's own metal
-                   under the spacing is filled. A clock net whose driver
+                   under the spacing is filled; a via onto another net's
+                   cell pin never gives way, since that net's new route
+                   comes back to the same pin. A clock net whose driver
                    had no room is routed again with its blockages. Up to
                    four rounds; the gate holds every driver to its plan.
-                   The first
-                   round also takes the committed list of signal elements
-                   over 90% in the gate.
+EM rows            The committed list of elements over 90% in the gate
+                   (``layout21/em_fix.tsv``, with the run that wrote it)
+                   gets more cuts or wider wire, and the nets in the way
+                   are routed again. The list is by position, so it holds
+                   for the layout that it was taken from; an element that
+                   finds no room stops the flow.
 EM gate            Release 2.0's check, and the cut count at every tree
                    driver against its plan.
 ================== ===========================================================

@@ -117,7 +117,7 @@ L21_DRIVER_CUTS = python3 scripts/check_driver_cuts.py --tech-lef $(L21_TECH_LEF
   --cell-lef $(L21_SRAM_LEF) --plan $(L21_PNR_DIR)/8_driver_plan.tsv
 L21_FIX_TOOLS := em/net_fix.py em/apply_fix.tcl em/load_def.tcl
 
-# $(call l21_fix,stage,database and DEF in,targets[,retry])
+# $(call l21_fix,stage,database and DEF in,targets[,retry[,script]])
 #
 # The edits of em/net_fix.py, with other nets giving way, written into the
 # database; the edited DEF read into a fresh database must give the same
@@ -125,7 +125,7 @@ L21_FIX_TOOLS := em/net_fix.py em/apply_fix.tcl em/load_def.tcl
 # route rather than stopping the flow.
 define l21_fix
 	if grep -q -v -E '^(#|net\b)' $(3); then \
-	  python3 em/net_fix.py --tech-lef $(L21_TECH_LEF) --cell-lef $(L21_CELL_LEF) --cell-lef $(L21_SRAM_LEF) \
+	  python3 $(or $(5),em/net_fix.py) --tech-lef $(L21_TECH_LEF) --cell-lef $(L21_CELL_LEF) --cell-lef $(L21_SRAM_LEF) \
 	    --def $(2).def --targets $(3) --plan $(L21_PNR_DIR)/$(1)_plan.txt --out $(L21_PNR_DIR)/$(1)_edit.def \
 	    --displace $(L21_PNR_DIR)/$(1)_displaced.txt --unfixed $(L21_PNR_DIR)/$(1)_unfixed.txt \
 	    > $(L21_LOGS)/$(1)_edit.log 2>&1 || { tail -20 $(L21_LOGS)/$(1)_edit.log; exit 1; }; \
@@ -180,14 +180,15 @@ $(L21_CUT_STAMP): $(L21_ROUND4_STAMP)
 	touch $@
 
 # Elements over 90% of their limit in the EM gate of the run that the
-# list names, each given more cuts or a wider wire; other nets give way and
-# are routed again. An element that finds no room stops the flow.
-L21_EM_HASH := $(call hash,layout21/em_fix.tsv layout21/reroute.tcl $(L21_FIX_TOOLS),$(L21_CUT_HASH))
+# list names, each given more cuts or a wider wire sized to 85% of its
+# limit; other nets give way and are routed again. An element that finds
+# no room stops the flow.
+L21_EM_HASH := $(call hash,layout21/em_fix.tsv layout21/em_rows.py layout21/reroute.tcl $(L21_FIX_TOOLS),$(L21_CUT_HASH))
 L21_EM_STAMP := $(call l21_stamp,12_em,$(L21_EM_HASH),$(L21_PNR_DIR)/12_em_cuts.txt)
 
 $(L21_EM_STAMP): $(L21_CUT_STAMP)
 	@rm -f $(L21_PNR_DIR)/.stamp-12_em-*
-	$(call l21_fix,12_em_fix,$(L21_PNR_DIR)/12_cuts,layout21/em_fix.tsv)
+	$(call l21_fix,12_em_fix,$(L21_PNR_DIR)/12_cuts,layout21/em_fix.tsv,,layout21/em_rows.py)
 	$(call l21_stage,layout21/reroute.tcl,12_em,$(L21_PNR_DIR)/12_em_fix.odb, \
 	  DISPLACED=$(L21_PNR_DIR)/12_em_fix_displaced.txt RETRY= STAGE=12_em)
 	grep -E '^(reroute|antenna round)' $(L21_LOGS)/12_em.log
