@@ -460,9 +460,13 @@ V2   No polarity rule: an SRAM tap ahead of a leaf inverter   high     A macro t
 V3   The cfg_clk chain and the root called release 2.0's:     high     The chain is grown afresh each run until the mean arrivals   r22 (tree stage: core_clk      fixed
      kept as sized, cfg_clk lands 4 ns late; the root's                agree within 50 ps. The root's reason is the sharpest edge   3.769 ns, cfg_clk 3.731 ns)
      reason ("largest current") is wrong                               into the long root net
-V4   The calibration's tail, larger nets than it was taken    high     The EM gate on the routed 2.1 layout decides, with every     r22 (gate: clock via 99.4%,    open
-     on, or a tapered first piece push the via2 and 0.17 um            element over 90% on the committed list. The calibration      met2 97.9%)
-     met1 stack over 90%                                               is repeated on the 2.1 tree in the record
+V4   The calibration's tail, larger nets than it was taken    high     The EM gate on the routed 2.1 layout decides, with every     r22 (gate: clock via 99.4%,    fixed
+     on, or a tapered first piece push the via2 and 0.17 um            element over 90% on the committed list. The calibration      met2 97.9%); r23 (list of 28
+     met1 stack over 90%                                               is repeated on the 2.1 tree in the record                    elements laid, gate 89.9%;
+                                                                                                                                    clock via2 78.8%; 2.1 tree
+                                                                                                                                    p95 within the plan's but
+                                                                                                                                    leaf 1.343 and SRAM leaf
+                                                                                                                                    1.131)
 V5   The clock gates are outside the budget (sdlclkp_4 at     high     The gates are planned like tree cells (sdlclkp_1 to 4 in     r22 (driver cut check covers   fixed
      150 fF reads 98% of a single via cut)                             the cut budget), get their access window and their rows,     the 3 gates)
                                                                        and the driver cut check covers them
@@ -478,9 +482,10 @@ V7   The 1.25 share assumes one array; an added via beside    medium   The route
 V8   Leaf slew at typical rests on one ratio; slew inside     medium   Sign-off's clock slew and signal slew checks judge both      r22 (sign-off clocks and       fixed
      the tree is not set (clkbuf_4 at 230 fF reads 1.05 ns at                                                                       electrical checks pass)
      the slow corner)
-V9   Repair may still size gates to drive 8 (nor2_8 at 100 fF medium   The gate lists every signal element over 90% from the 2.1    r22 (gate: net2341 via         open
-     reads 130%); em_fix.tsv from 2.0 goes stale                       layout itself, and the list is applied by the cut stage's    97.7%, list empty)
-                                                                       method
+V9   Repair may still size gates to drive 8 (nor2_8 at 100 fF medium   The gate lists every signal element over 90% from the 2.1    r22 (gate: net2341 via         fixed
+     reads 130%); em_fix.tsv from 2.0 goes stale                       layout itself, and a stage after the cut rounds applies the  97.7%, list empty); r23
+                                                                       list by the cut stage's method, where its positions hold     (net2341 78.6%, worst signal
+                                                                                                                                    element 89.9%)
 V10  Pin access under the blockages is tight, and an          medium   The blockages leave the bar open within 0.17 um of it, and   r22 (no pin without access,    fixed
      inverter's input sits inside the blocked ring                     an inverter's input is blocked only where it would crowd     2 of 1,024 drivers routed
                                                                        the row. A driver that finds no room is routed again with    again)

@@ -195,17 +195,28 @@ $(L21_EM_STAMP): $(L21_CUT_STAMP)
 	$(L21_DRIVER_CUTS) --def $(L21_PNR_DIR)/12_em.def --report $(L21_PNR_DIR)/12_em_cuts.txt | tail -2 || true
 	touch $@
 
+# Every net's antennas repaired with the route stage's margin, the clock
+# nets left as they are
+L21_ANT_HASH := $(call hash,layout21/antenna.tcl,$(L21_EM_HASH))
+L21_ANT_STAMP := $(call l21_stamp,12_antenna,$(L21_ANT_HASH))
+
+$(L21_ANT_STAMP): $(L21_EM_STAMP)
+	$(call l21_stage,layout21/antenna.tcl,12_antenna,$(L21_PNR_DIR)/12_em.odb)
+	grep -E '^antenna (margin|check)' $(L21_LOGS)/12_antenna.log
+	$(L21_DRIVER_CUTS) --def $(L21_PNR_DIR)/12_antenna.def --report $(L21_PNR_DIR)/12_antenna_cuts.txt | tail -1 || true
+	touch $@
+
 # Final views, one corner a session for the timing views
-L21_FINAL_HASH := $(call hash,flow/final.tcl $(PNR_RC_RULES),$(L21_EM_HASH))
+L21_FINAL_HASH := $(call hash,flow/final.tcl $(PNR_RC_RULES),$(L21_ANT_HASH))
 L21_FINAL_STAMP := $(call stamp,$(L21_PNR_DIR),13_final-$(L21_FINAL_HASH),\
                      $(foreach file,coreg.def coreg.odb coreg.v coreg.lef coreg.sdc coreg_slow.lib coreg_fast.lib,$(L21_FINAL_DIR)/$(file)))
 
-$(L21_FINAL_STAMP): $(L21_EM_STAMP)
+$(L21_FINAL_STAMP): $(L21_ANT_STAMP)
 	@rm -f $(L21_PNR_DIR)/.stamp-13_final-*
-	$(call l21_session,flow/final.tcl,13_final,$(L21_PNR_DIR)/12_em.odb)
+	$(call l21_session,flow/final.tcl,13_final,$(L21_PNR_DIR)/12_antenna.odb)
 	grep -v '^set_driving_cell' $(PNR_SDC) > $(L21_FINAL_DIR)/views.sdc
-	$(call l21_session,flow/final.tcl,13_final_slow,$(L21_PNR_DIR)/12_em.odb,CORNERS=slow SDC_FILE=$(L21_FINAL_DIR)/views.sdc)
-	$(call l21_session,flow/final.tcl,13_final_fast,$(L21_PNR_DIR)/12_em.odb,CORNERS=fast SDC_FILE=$(L21_FINAL_DIR)/views.sdc)
+	$(call l21_session,flow/final.tcl,13_final_slow,$(L21_PNR_DIR)/12_antenna.odb,CORNERS=slow SDC_FILE=$(L21_FINAL_DIR)/views.sdc)
+	$(call l21_session,flow/final.tcl,13_final_fast,$(L21_PNR_DIR)/12_antenna.odb,CORNERS=fast SDC_FILE=$(L21_FINAL_DIR)/views.sdc)
 	touch $@
 
 # GDS merge
@@ -281,6 +292,18 @@ layout21-calibration: $(L2_CTS_STAMP) $(L2_GATE_STAMP)
 	  --spef $(L2_GATE_DIR)/signoff/parasitics/ff_n40C_1v95.spef --spef $(L2_GATE_DIR)/signoff/parasitics/ss_100C_1v60.spef \
 	  --out $(L21_DIR)/calibration/calibration.tsv
 	diff $(L21_CALIBRATION) $(L21_DIR)/calibration/calibration.tsv
+
+# The same calibration taken on release 2.1's own tree and routed gate,
+# to compare with the committed one that planned it
+.PHONY: layout21-calibration-check
+layout21-calibration-check: $(L21_CTS_STAMP) $(L21_GATE_STAMP)
+	@mkdir -p $(L21_DIR)/calibration_21
+	$(L21_ENV) DESIGN_DB=$(L21_PNR_DIR)/8_cts.odb PNR_DIR=$(L21_DIR)/calibration_21 TREE_NETS=$(L21_DIR)/calibration_21/tree_nets.tsv \
+	  $(PNR) layout21/tree_nets.tcl > $(L21_DIR)/calibration_21/tree_nets.log 2>&1 || { tail -20 $(L21_DIR)/calibration_21/tree_nets.log; exit 1; }
+	python3 layout21/calibrate.py --tree $(L21_DIR)/calibration_21/tree_nets.tsv --nets $(L21_GATE_DIR)/nets.tsv \
+	  --spef $(L21_GATE_DIR)/signoff/parasitics/ff_n40C_1v95.spef --spef $(L21_GATE_DIR)/signoff/parasitics/ss_100C_1v60.spef \
+	  --out $(L21_DIR)/calibration_21/calibration.tsv
+	cat $(L21_DIR)/calibration_21/calibration.tsv
 
 # Hand-off views of release 2.1
 L21_HANDOFF_DIR := $(BUILD)/handoff_2.1
