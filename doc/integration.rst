@@ -477,16 +477,99 @@ The one item without margin is net2506's trunk cut, a repair inverter's
 net at 0.3778 mA against 0.3779 mA. It passes, and a second cut there is
 the first thing to do in a later metal revision.
 
-Release 2.1 (in work)
-=====================
+Release 2.1
+===========
 
-Release 2.1 keeps release 2.0's placement, pins and abstract and rebuilds
-the clock tree for a short insertion delay (run r22). It is not released
-and writes no hand-off views yet. Its last layout gives a mean arrival of
-about 3.8 ns at the slow corner by the tree stage's timer (release 1.3:
-3.48 ns, release 2.0: 8.09 ns by sign-off), so its timing views will move
-back towards release 1.3's. The figures per corner, the views' changes
-and the EM margins by class will be given here when it is released.
+Release 2.1 keeps release 2.0's placement, pins and scan chains and
+rebuilds the clock tree for a short insertion delay, on drivers planned
+with two or three cuts, with the repairs and the routing built anew
+(runs r22 to r24). The logic, the ports and their behaviour are release
+1.1's. ``make handoff`` writes the release 2.1 views into
+``build/handoff_2.1``.
+
+The abstract is unchanged: ``coreg.lef``'s outline and every pin's layer,
+shape and place are equal to releases 1.3's and 2.0's, only the pins'
+antenna figures and the obstructions follow the new wiring. The chip sees
+these changes against release 2.0's folder:
+
+=================================== =========================================
+Views                               Change
+=================================== =========================================
+coreg.lef                           pin antenna figures and obstructions;
+                                    pins and outline equal
+netlists, GDS, DEF, database, SPEF  a new tree and repairs on the same
+                                    placement: 1,021 clock buffers and
+                                    inverters against 2,419, 3,366 hold
+                                    buffers against 8,836
+scan DEF, chain list, cell lists    equal files
+SDC files                           each port budget's reference register
+timing views, three corners         the clock's insertion delay, below
+=================================== =========================================
+
+Mean arrival at the registers against releases 1.3 and 2.0 (sign-off's
+figures, runs r21 and r23):
+
+======================= ============ ============ ============
+                        ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+======================= ============ ============ ============
+core_clk, release 1.3   3.48 ns      1.92 ns      1.29 ns
+cfg_clk, release 1.3    3.47 ns      1.91 ns      1.28 ns
+core_clk, release 2.0   8.09 ns      4.35 ns      2.85 ns
+cfg_clk, release 2.0    8.08 ns      4.37 ns      2.88 ns
+core_clk, release 2.1   3.92 ns      2.15 ns      1.44 ns
+cfg_clk, release 2.1    3.87 ns      2.13 ns      1.42 ns
+======================= ============ ============ ============
+
+The insertion delay is back within 0.45 ns of release 1.3's at the slow
+corner, and the timing views move with it. Read by
+``scripts/view_arcs.py`` from the three releases' views of run r24, at a
+sharp clock edge and the m_axis ports' 20 fF:
+
+=================================== ============ ============ ============
+Arc                                 Release 1.3  Release 2.0  Release 2.1
+=================================== ============ ============ ============
+clock to m_axis_tvalid, ss          5.16 ns      9.43 ns      5.62 ns
+clock to m_axis_tvalid, tt          2.78 ns      4.98 ns      3.01 ns
+clock to m_axis_tvalid, ff          1.85 ns      3.25 ns      1.99 ns
+s_axis_tvalid setup, ss             2.17 ns      -1.49 ns     2.42 ns
+s_axis_tvalid hold, ff              0.77 ns      2.26 ns      0.72 ns
+=================================== ============ ============ ============
+
+A chip that was balanced for release 1.3's views needs about 0.45 ns
+more insertion delay on its own side of the block's ports at the slow
+corner and 0.15 ns at the fast one, not the 4.6 ns that release 2.0
+asked. cfg_clk arrives 53 ps before core_clk at the slow corner (the
+release's aim was 50 ps; the pending list has the row), well inside the
+0.2 ns that the block allows between the two clock ports. The port
+budgets count from the registers' mean clock arrival, as before.
+
+Electromigration in release 2.1
+-------------------------------
+
+No wire or via is over its 100 C limit, the worst is at 89.9%, and no
+row of the pending list covers release 2.1 (run r23). Every one of the
+1,024 tree drivers, the three clock gates among them, has the cuts that
+its load was planned with: 1,014 at three cuts and 10 at two.
+
+=================== ============================== ========== ==========
+Class               Worst item                     Release    Release
+                                                   2.0        2.1
+=================== ============================== ========== ==========
+supply, DC          via4 at a macro feed           74.1%      74.1%
+clock, RMS          via (M1M2_PR), a leaf branch   61.5%      87.3%
+clock, RMS          met2, 0.14 um at a driver      63.4%      89.4%
+clock, RMS          met1, 0.14 um at a driver      57.8%      86.1%
+clock, RMS          via2, a trunk                  50.9%      78.8%
+clock, RMS          mcon, a register's pin         63.0%      47.8%
+signal, RMS         via (M1M2_PR), a trunk         100.0%     89.9%
+                                                   (99.97%)
+signal, RMS         mcon, at a driver              80.7%      78.6%
+=================== ============================== ========== ==========
+
+The clock margins are smaller than release 2.0's because each tree net
+now drives up to three times the load, on cuts planned for it; the
+elements that read over 90% on the first layout got a second cut or a
+wider piece (``layout21/em_fix.tsv``).
 
 Latency and throughput
 ======================

@@ -73,6 +73,10 @@ r22-layout21-first           EM gate fail (1  +0.130   --       +0.119  263 befo
                              driver below     (flow)            (flow)  337 after (all edges
                              plan); sign-off                            with free tracks)
                              antenna fail
+r23-layout21-closing         SIGNOFF PASS     +0.410   0        +0.099  263 before repair,   router 0;       576,440
+                             (release 2.1                               337 after (all edges deck 0
+                             config); EM gate                           with free tracks)
+                             pass
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
