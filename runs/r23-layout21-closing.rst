@@ -193,6 +193,14 @@ The clock check's items at the slow corner read ``port_skew/func/ss_100C_1v60/co
 mean 3.924; 0 of 661 port registers over`` and ``slew/func/tt_025C_1v80:
 116.85 ps (at most 150)``.
 
+``make layout21-own-checks`` on that run's folder passed every own
+check: scan shift on all eight chains (806 x 5, 805 x 3), no X on the 11
+control outputs after the resets, hold share 2.81%, 60,047 instances all
+on the qualified cell list, latency 11 cycles, the 16 floorplan and scan
+targets, and EM at 89.9% at most. ``make layout21-equiv`` proved the
+routed netlist equal to the patched RTL (``Verdict: EQUIVALENT (exit
+0)``).
+
 Release 2.0 against release 2.1
 ===============================
 
