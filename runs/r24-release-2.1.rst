@@ -1,6 +1,6 @@
-=================================================
-r24: release 2.1, the release runs (not ended)
-=================================================
+================================================
+r24: release 2.1, the release runs (interrupted)
+================================================
 
 A clean clone of commit ab71325 beside the lock, with ``build`` linked to
 an empty folder, ran ``make signoff SIGNOFF_SLOTS=3 SIGNOFF_JOBS=5`` from
@@ -52,27 +52,37 @@ The rest, from ``build/signoff_logs``::
 
     SIGNOFF PASS coreg: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS coreg_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS coreg_v2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS coreg_v21: 31 passed; not applicable: rebuilt, levels, faults
 
-Release 2.0's and release 2.1's sign-offs (``coreg_v2``, ``coreg_v21``)
-had passed every check up to LVS and were in DRC when this record was
-written.
+Release 2.1's run read its rows of ``runs/signoff.csv`` (the record check
+passed among the 31, against run r23's figures), with DRC passing in 2,646
+s. ``make signoff`` ended with exit 2 at 08:37, for the two broken
+sign-offs alone.
 
 The own checks of releases 1.0, 1.1 and 1.3 passed in the clone, each
 with the EM check reading the items that ``signoff/pending`` lists (163.2%
-with 99 items for 1.0 and 1.1, 147.7% with 9 for 1.3, as run r21). Release
-2.1's own checks and its proof against the RTL passed in the working tree
-on run r23's sign-off folder (r23).
+with 99 items for 1.0 and 1.1, 147.7% with 9 for 1.3, as run r21), and so
+did those of release 2.0 (EM 100.0%, hold share 7.17%) and release 2.1::
+
+    scan_shift | lengths 806/806/806/806/806/805/805/805, 1088 bits a chain (64 flush, 1024 LFSR), all out in order | pass
+    reset_x | no X on the 11 control outputs in 288 samples after the resets | pass
+    hold_share | 2.81% (3366 hold buffers, 16213 of 576378 um2 of standard cells) | pass
+    cell_list | 60047 instances, all on the qualified cell list | pass
+    latency | 11 cycles (11 to 11 over 4096 samples) | pass
+    floorplan | 16 passed, 0 failed | pass
+    em | highest use 89.9%, 0 items over their limits, 0 of them listed as open | pass
 
 The two broken sign-offs were not run again this session, and
 ``signoff run signoff/coreg_v21.toml --release`` was started at 08:29 on
-commit 24c82fa beside the last two and had not ended when the session's
-work stopped. So this run gives neither the six-release ``make signoff``
+commit 24c82fa beside the last two; it had not ended when the session's work stopped. So this run gives neither the six-release ``make signoff``
 pass nor release 2.1's ``--release`` verdict, and release 2.1 is not
 tagged. Releases 1.2 and 1.3 rebuilt bit for bit, and their layouts'
 earlier sign-offs (run r21) stand for those DEFs; run again, with no
 other run on the machine, they are the first thing to do, with the
-``--release`` run of release 2.1. The whole ``make signoff`` has so far
-taken over 2 h 45 min of wall time in its two parts, with the interruptions above.
+``--release`` run of release 2.1. The whole ``make signoff`` took 2 h 51 min of wall time in its two parts
+(21 min, then 150 min), with the interruptions above; run r21 took 148
+min for five releases one at a time.
 
 CI rehearsal
 ============

@@ -77,10 +77,10 @@ r23-layout21-closing         SIGNOFF PASS     +0.410   0        +0.099  263 befo
                              (release 2.1                               337 after (all edges deck 0
                              config); EM gate                           with free tracks)
                              pass
-r24-release-2.1              make signoff     --       --       --      --                   --              576,440
-                             interrupted (2
-                             sign-offs killed
-                             out of memory);
+r24-release-2.1              make signoff: 4  +0.410   0        +0.099  --                   deck 0          576,440
+                             of 6 SIGNOFF
+                             PASS, 2 killed
+                             out of memory;
                              --release not
                              ended
 ============================ ================ ======== ======== ======= ==================== =============== ============
