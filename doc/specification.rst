@@ -805,7 +805,17 @@ Trunk wire                  default width    A 96 fF net is about 450 um of met3
 
 The cfg_clk delay chain is grown as in release 2.0, one clkbuf_8 at a
 time at its root until the mean arrivals at the slow corner agree within
-50 ps, so its length follows the new core_clk tree. The SRAM leaves and
+50 ps, so its length follows the new core_clk tree. A step of that chain
+is about 220 ps at the slow corner, coarse against the 50 ps window: the
+tree stage stopped at 38 ps by its placement estimate and sign-off read
+53 ps on the routed block (run r23). A stage after the antenna repair
+therefore trims the chain on the routed block: every chain buffer but the
+last drives one buffer input of 5 to 10 fF, and becomes a clkbuf_4 in the
+same place, about 10 ps slower each; the last, which drives the tree,
+stays a clkbuf_8. Their nets are routed again with the route stage's pin
+access blockages, the driver plan is written again with the new cells
+(two cuts each, planned at 357.9 fF against 5 to 10 fF), and the cut
+stage gives the changed drivers their planned cuts. The SRAM leaves and
 the clock rule are release 2.0's, except that a macro which taps the net
 ahead of a leaf inverter takes a clkinv_4 in place of the clkbuf_4, to
 keep its clock's sense. Both clocks enter between u_lb3 and u_coef0 on

@@ -113,8 +113,11 @@ $(L21_SETUP_STAMP): $(L21_SLEW_STAMP)
 # first round adds the committed list of signal elements. Rerouting the
 # nets that gave way can send a nearby clock net back to the router, so
 # the rounds repeat, four at most; the last must leave nothing listed.
-L21_DRIVER_CUTS = python3 scripts/check_driver_cuts.py --tech-lef $(L21_TECH_LEF) --cell-lef $(L21_CELL_LEF) \
-  --cell-lef $(L21_SRAM_LEF) --plan $(L21_PNR_DIR)/8_driver_plan.tsv
+L21_CUTS_CHECK = python3 scripts/check_driver_cuts.py --tech-lef $(L21_TECH_LEF) --cell-lef $(L21_CELL_LEF) \
+  --cell-lef $(L21_SRAM_LEF)
+L21_DRIVER_CUTS = $(L21_CUTS_CHECK) --plan $(L21_PNR_DIR)/8_driver_plan.tsv
+L21_PLAN := $(L21_PNR_DIR)/12_driver_plan.tsv
+L21_PLAN_CUTS = $(L21_CUTS_CHECK) --plan $(L21_PLAN)
 L21_FIX_TOOLS := em/net_fix.py em/apply_fix.tcl em/load_def.tcl
 
 # $(call l21_fix,stage,database and DEF in,targets[,retry[,script]])
@@ -206,17 +209,50 @@ $(L21_ANT_STAMP): $(L21_EM_STAMP)
 	$(L21_DRIVER_CUTS) --def $(L21_PNR_DIR)/12_antenna.def --report $(L21_PNR_DIR)/12_antenna_cuts.txt | tail -1 || true
 	touch $@
 
+# cfg_clk's root chain trimmed
+#
+# The chain's inner buffers become clkbuf_4 in place and their nets are
+# routed again, their outputs open only at the planned row's window; the
+# tree's driver plan is written again with the new cells. Then the cut
+# stage as in the rounds above, for the changed drivers alone: an element
+# that finds no room stops the flow.
+L21_BAL_HASH := $(call hash,layout21/balance.tcl layout21/pin_access.tcl $(PNR_RC_RULES),$(L21_ANT_HASH))
+L21_BAL_STAMP := $(call l21_stamp,12_balance,$(L21_BAL_HASH),$(L21_PLAN) $(L21_PNR_DIR)/12_balance_drivers.txt)
+L21_CHAIN_HASH := $(call hash,layout21/unblock.tcl scripts/check_driver_cuts.py layout21/reroute.tcl $(L21_FIX_TOOLS),$(L21_BAL_HASH))
+L21_CHAIN_STAMP := $(call l21_stamp,12_chain,$(L21_CHAIN_HASH),$(L21_PNR_DIR)/12_chain_cuts.txt)
+
+$(L21_BAL_STAMP): $(L21_ANT_STAMP)
+	$(call l21_stage,layout21/balance.tcl,12_balance,$(L21_PNR_DIR)/12_antenna.odb,CORNERS=slow)
+	grep -E '^(balance|pin access|reroute|antenna round)' $(L21_LOGS)/12_balance.log
+	touch $@
+
+$(L21_CHAIN_STAMP): $(L21_BAL_STAMP)
+	@rm -f $(L21_PNR_DIR)/.stamp-12_chain-*
+	$(call l21_session,layout21/unblock.tcl,12_chain_open,$(L21_PNR_DIR)/12_balance.odb,DB_OUT=$(L21_PNR_DIR)/12_chain_open.odb \
+	  DEF_OUT=$(L21_PNR_DIR)/12_chain_open.def)
+	$(L21_PLAN_CUTS) --def $(L21_PNR_DIR)/12_chain_open.def --report $(L21_PNR_DIR)/12_chain_open_cuts.txt \
+	  --targets $(L21_PNR_DIR)/12_chain_all.tsv | tail -2
+	{ grep -E '^(#|net\b)' $(L21_PNR_DIR)/12_chain_all.tsv; \
+	  grep -F -f <(sed 's/$$/\t/' $(L21_PNR_DIR)/12_balance_drivers.txt) $(L21_PNR_DIR)/12_chain_all.tsv || true; } \
+	  > $(L21_PNR_DIR)/12_chain_targets.tsv
+	$(call l21_fix,12_chain_fix,$(L21_PNR_DIR)/12_chain_open,$(L21_PNR_DIR)/12_chain_targets.tsv)
+	$(call l21_stage,layout21/reroute.tcl,12_chain,$(L21_PNR_DIR)/12_chain_fix.odb, \
+	  DISPLACED=$(L21_PNR_DIR)/12_chain_fix_displaced.txt RETRY= STAGE=12_chain)
+	grep -E '^(reroute|antenna round)' $(L21_LOGS)/12_chain.log
+	$(L21_PLAN_CUTS) --def $(L21_PNR_DIR)/12_chain.def --report $(L21_PNR_DIR)/12_chain_cuts.txt | tail -2
+	touch $@
+
 # Final views, one corner a session for the timing views
-L21_FINAL_HASH := $(call hash,flow/final.tcl $(PNR_RC_RULES),$(L21_ANT_HASH))
+L21_FINAL_HASH := $(call hash,flow/final.tcl $(PNR_RC_RULES),$(L21_CHAIN_HASH))
 L21_FINAL_STAMP := $(call stamp,$(L21_PNR_DIR),13_final-$(L21_FINAL_HASH),\
                      $(foreach file,coreg.def coreg.odb coreg.v coreg.lef coreg.sdc coreg_slow.lib coreg_fast.lib,$(L21_FINAL_DIR)/$(file)))
 
-$(L21_FINAL_STAMP): $(L21_ANT_STAMP)
+$(L21_FINAL_STAMP): $(L21_CHAIN_STAMP)
 	@rm -f $(L21_PNR_DIR)/.stamp-13_final-*
-	$(call l21_session,flow/final.tcl,13_final,$(L21_PNR_DIR)/12_antenna.odb)
+	$(call l21_session,flow/final.tcl,13_final,$(L21_PNR_DIR)/12_chain.odb)
 	grep -v '^set_driving_cell' $(PNR_SDC) > $(L21_FINAL_DIR)/views.sdc
-	$(call l21_session,flow/final.tcl,13_final_slow,$(L21_PNR_DIR)/12_antenna.odb,CORNERS=slow SDC_FILE=$(L21_FINAL_DIR)/views.sdc)
-	$(call l21_session,flow/final.tcl,13_final_fast,$(L21_PNR_DIR)/12_antenna.odb,CORNERS=fast SDC_FILE=$(L21_FINAL_DIR)/views.sdc)
+	$(call l21_session,flow/final.tcl,13_final_slow,$(L21_PNR_DIR)/12_chain.odb,CORNERS=slow SDC_FILE=$(L21_FINAL_DIR)/views.sdc)
+	$(call l21_session,flow/final.tcl,13_final_fast,$(L21_PNR_DIR)/12_chain.odb,CORNERS=fast SDC_FILE=$(L21_FINAL_DIR)/views.sdc)
 	touch $@
 
 # GDS merge
@@ -269,7 +305,7 @@ $(L21_GATE_STAMP): $(L21_GDS_STAMP) $(ECO_SRC_STAMP)
 	  || { grep -E '^(FAIL|OVER|  )' $(L21_GATE_DIR)/report.txt | head -60; \
 	       echo "EM gate: elements over their limits, listed in $(L21_GATE_DIR)/detail.tsv"; exit 1; }
 	python3 scripts/check_driver_cuts.py --tech-lef $(L21_TECH_LEF) --cell-lef $(L21_CELL_LEF) --cell-lef $(L21_SRAM_LEF) \
-	  --def $(L21_FINAL_DIR)/coreg.def --plan $(L21_PNR_DIR)/8_driver_plan.tsv --report $(L21_GATE_DIR)/driver_cuts.txt
+	  --def $(L21_FINAL_DIR)/coreg.def --plan $(L21_PLAN) --report $(L21_GATE_DIR)/driver_cuts.txt
 	touch $@
 
 .PHONY: layout21-cts layout21-route layout21-final layout21-gate layout21-early layout21-calibration
@@ -363,7 +399,7 @@ layout21-equiv: $(L21_FINAL_STAMP) $(ECO_SYNTH_STAMP)
 # The driver cut check on a copy of the routed DEF with one tree driver's
 # rows put back to single cuts; the check must fail on it
 layout21-probe: $(L21_GATE_STAMP)
-	bash tests/driver_cuts_layout.sh $(L21_FINAL_DIR)/coreg.def $(L21_PNR_DIR)/8_driver_plan.tsv $(L21_DIR)/probe
+	bash tests/driver_cuts_layout.sh $(L21_FINAL_DIR)/coreg.def $(L21_PLAN) $(L21_DIR)/probe
 
 # Pictures for the documents: the routed layout, the clock trees alone and
 # the congestion on met3 and met4 at global route
