@@ -70,7 +70,7 @@ coreg_v2,synth_cells,36161
 coreg_v2,timed_endpoints,32324
 coreg_v2,wire_length_um,2.94765e+06
 coreg_v21,bench_line_cycles,272
-coreg_v21,cell_area_um2,576440
+coreg_v21,cell_area_um2,576422
 coreg_v21,core_area_um2,5.13902e+06
 coreg_v21,die_area_um2,5.23772e+06
 coreg_v21,excepted_endpoints,1550
@@ -78,8 +78,8 @@ coreg_v21,exceptions,10
 coreg_v21,hold_slack_ns,0.099163
 coreg_v21,max_delays_ns,36
 coreg_v21,period_ns,12
-coreg_v21,power_mw,103.925
-coreg_v21,setup_slack_ns,0.410216
+coreg_v21,power_mw,103.919
+coreg_v21,setup_slack_ns,0.410211
 coreg_v21,synth_cells,36161
 coreg_v21,timed_endpoints,32325
 coreg_v21,wire_length_um,2.89763e+06
