@@ -1135,8 +1135,15 @@ EM rows            The committed list of elements over 90% in the gate
                    are routed again. The list is by position, so it holds
                    for the layout that it was taken from; an element that
                    finds no room stops the flow.
+Antennas           Every net but the clock nets is repaired with the
+                   route stage's margin of 30% (``layout21/antenna.tcl``).
+cfg_clk trim       The inner buffers of cfg_clk's root chain become
+                   clkbuf_4 in place, their nets are routed again, and
+                   the changed drivers get their planned cuts as in the
+                   driver cut stage ("Clock tree", Release 2.1,
+                   ``layout21/balance.tcl``).
 EM gate            Release 2.0's check, and the cut count at every tree
-                   driver against its plan.
+                   driver against the plan as the trim wrote it again.
 ================== ===========================================================
 
 Electromigration
