@@ -507,7 +507,7 @@ timing views, three corners         the clock's insertion delay, below
 =================================== =========================================
 
 Mean arrival at the registers against releases 1.3 and 2.0 (sign-off's
-figures, runs r21 and r23):
+figures, runs r21 and r25):
 
 ======================= ============ ============ ============
                         ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -517,7 +517,7 @@ cfg_clk, release 1.3    3.47 ns      1.91 ns      1.28 ns
 core_clk, release 2.0   8.09 ns      4.35 ns      2.85 ns
 cfg_clk, release 2.0    8.08 ns      4.37 ns      2.88 ns
 core_clk, release 2.1   3.92 ns      2.15 ns      1.44 ns
-cfg_clk, release 2.1    3.87 ns      2.13 ns      1.42 ns
+cfg_clk, release 2.1    3.90 ns      2.14 ns      1.42 ns
 ======================= ============ ============ ============
 
 The insertion delay is back within 0.45 ns of release 1.3's at the slow
@@ -538,18 +538,20 @@ s_axis_tvalid hold, ff              0.77 ns      2.26 ns      0.72 ns
 A chip that was balanced for release 1.3's views needs about 0.45 ns
 more insertion delay on its own side of the block's ports at the slow
 corner and 0.15 ns at the fast one, not the 4.6 ns that release 2.0
-asked. cfg_clk arrives 53 ps before core_clk at the slow corner (the
-release's aim was 50 ps; the pending list has the row), well inside the
-0.2 ns that the block allows between the two clock ports. The port
+asked. cfg_clk arrives 21 ps before core_clk at the slow corner, 9 ps
+at the typical and 13 ps at the fast (the release's aim was 50 ps; a
+trim of cfg_clk's root chain on the routed block took it from 53 ps,
+run r25), well inside the 0.2 ns that the block allows between the two
+clock ports. The port
 budgets count from the registers' mean clock arrival, as before.
 
 Electromigration in release 2.1
 -------------------------------
 
 No wire or via is over its 100 C limit, the worst is at 89.9%, and no
-row of the pending list covers release 2.1 (run r23). Every one of the
-1,024 tree drivers, the three clock gates among them, has the cuts that
-its load was planned with: 1,014 at three cuts and 10 at two.
+row of the pending list covers release 2.1 (runs r23 and r25). Every one
+of the 1,024 tree drivers, the three clock gates among them, has the
+cuts that its load was planned with: 1,013 at three cuts and 11 at two.
 
 =================== ============================== ========== ==========
 Class               Worst item                     Release    Release
