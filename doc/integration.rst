@@ -483,7 +483,7 @@ Release 2.1
 Release 2.1 keeps release 2.0's placement, pins and scan chains and
 rebuilds the clock tree for a short insertion delay, on drivers planned
 with two or three cuts, with the repairs and the routing built anew
-(runs r22 to r24). The logic, the ports and their behaviour are release
+(runs r22 to r26). The logic, the ports and their behaviour are release
 1.1's. ``make handoff`` writes the release 2.1 views into
 ``build/handoff_2.1``.
 

@@ -83,6 +83,16 @@ r24-release-2.1              make signoff: 4  +0.410   0        +0.099  --      
                              out of memory;
                              --release not
                              ended
+r25-layout21-balance         SIGNOFF PASS     +0.410   0        +0.099  --                   router 0;       576,422
+                             (release 2.1                                                    deck 0
+                             config, --record);
+                             EM gate pass
+r26-release-2.1              --release PASS;  +0.410   0        +0.099  --                   deck 0          576,422
+                             make signoff: 5
+                             of 6 SIGNOFF
+                             PASS, release
+                             1.1 killed out
+                             of memory
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
