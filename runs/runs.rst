@@ -85,8 +85,9 @@ r24-release-2.1              make signoff: 4  +0.410   0        +0.099  --      
                              ended
 r25-layout21-balance         SIGNOFF PASS     +0.410   0        +0.099  --                   router 0;       576,422
                              (release 2.1                                                    deck 0
-                             config, --record);
-                             EM gate pass
+                             config,
+                             --record); EM
+                             gate pass
 r26-release-2.1              --release PASS;  +0.410   0        +0.099  --                   deck 0          576,422
                              make signoff: 5
                              of 6 SIGNOFF
