@@ -156,10 +156,6 @@ test: lib
 	bash tests/cfg_reset_read.sh $(BUILD)
 	bash tests/driver_cuts.sh
 
-# Sign-off, after the layout stages of flow/flow.mk where it is present
-SIGNOFF_FLOW_TARGETS ?= $(if $(wildcard flow/flow.mk),pnr-final handoff eco-final eco-handoff em-final em-handoff \
-                          cuts-final cuts-handoff layout2-final layout2-gate layout2-handoff \
-                          layout21-final layout21-gate layout21-handoff)
 SIGNOFF_JOBS ?= 5
 
 signoff-design:
@@ -172,31 +168,63 @@ signoff-early: pnr-place
 	signoff run signoff/coreg.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
 # The whole sign-off of releases 1.0 to 2.1, each followed by the
-# project's own checks on its layout. A sign-off takes up to 14 GB, so
-# three run side by side on a 48 GB machine, each with a third of the
-# cores, and a layout's own checks run in its slot once its sign-off ends.
-# Every step runs whatever the verdicts before it were, and the target
-# fails if any fails.
-SIGNOFF_RELEASES := coreg:own-checks coreg_eco:eco-own-checks coreg_em:em-own-checks \
-                    coreg_cuts:cuts-own-checks coreg_v2:layout2-own-checks coreg_v21:layout21-own-checks
-SIGNOFF_SLOTS ?= 3
+# project's own checks on its layout. The layouts are built one after the
+# other in the background, each release's stages in turn, and a release's
+# sign-off starts as soon as its layout and views are built and a slot is
+# free. A sign-off holds 9 GB for its whole run and up to 14 GB at its
+# peak, and a layout stage up to 10 GB, so two sign-offs run side by side
+# on a 48 GB machine (three ran it out of memory). A sign-off that starts
+# while layouts are still being built gets SIGNOFF_JOBS_BESIDE_LAYOUT jobs,
+# so that it and the layout's 8 threads keep within the cores; later ones
+# get SIGNOFF_JOBS. A layout's own checks run in its slot once its sign-off
+# ends. Every step runs whatever the verdicts before it were, and the
+# target fails if any fails.
+SIGNOFF_RELEASES := coreg:own-checks:pnr-final+handoff \
+                    coreg_eco:eco-own-checks:eco-final+eco-handoff \
+                    coreg_em:em-own-checks:em-final+em-handoff \
+                    coreg_cuts:cuts-own-checks:cuts-final+cuts-handoff \
+                    coreg_v2:layout2-own-checks:layout2-final+layout2-gate+layout2-handoff \
+                    coreg_v21:layout21-own-checks:layout21-final+layout21-gate+layout21-handoff
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_JOBS_BESIDE_LAYOUT ?= 3
+SIGNOFF_RUN ?= signoff run
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-signoff: lib synth eco-synth eco-cone $(SIGNOFF_FLOW_TARGETS)
-	@mkdir -p $(BUILD)/signoff_logs
-	status=0; running=0; \
+signoff: lib synth eco-synth eco-cone
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	{ for release in $(SIGNOFF_RELEASES); do \
+	      config=$${release%%:*}; layouts=$${release##*:}; \
+	      if [ -n "$(wildcard flow/flow.mk)" ] && ! $(MAKE) --no-print-directory $${layouts//+/ }; then \
+	          touch $(SIGNOFF_LOGS)/$$config.layout-failed; \
+	      else \
+	          touch $(SIGNOFF_LOGS)/$$config.layout-built; \
+	      fi; \
+	  done; } & layout_chain=$$!; \
+	pids=""; \
 	for release in $(SIGNOFF_RELEASES); do \
-	    if [ $$running -ge $(SIGNOFF_SLOTS) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
-	    config=$${release%%:*}; target=$${release#*:}; \
-	    { signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) >$(BUILD)/signoff_logs/$$config.log 2>&1; verdict=$$?; \
-	      $(MAKE) --no-print-directory $$target >$(BUILD)/signoff_logs/$$target.log 2>&1; checks=$$?; \
+	    config=$${release%%:*}; rest=$${release#*:}; target=$${rest%%:*}; \
+	    while [ ! -e $(SIGNOFF_LOGS)/$$config.layout-built ] && [ ! -e $(SIGNOFF_LOGS)/$$config.layout-failed ]; do sleep 10; done; \
+	    if [ -e $(SIGNOFF_LOGS)/$$config.layout-failed ]; then \
+	        echo "signoff: the layout of $$config failed, so it has no sign-off" | tee $(SIGNOFF_LOGS)/$$config.log; status=1; continue; \
+	    fi; \
+	    while [ $$(echo $$pids | wc -w) -ge $(SIGNOFF_SLOTS) ]; do \
+	        wait -n -p ended $$pids || status=1; pids=$$(echo " $$pids " | sed "s/ $$ended / /"); \
+	    done; \
+	    if kill -0 $$layout_chain 2>/dev/null; then jobs=$(SIGNOFF_JOBS_BESIDE_LAYOUT); else jobs=$(SIGNOFF_JOBS); fi; \
+	    echo "signoff: $$config starts at $$(date +%T) with $$jobs jobs"; \
+	    { $(SIGNOFF_RUN) signoff/$$config.toml -j $$jobs >$(SIGNOFF_LOGS)/$$config.log 2>&1; verdict=$$?; \
+	      $(MAKE) --no-print-directory $$target >$(SIGNOFF_LOGS)/$$target.log 2>&1; checks=$$?; \
+	      echo "signoff: $$config and $$target end at $$(date +%T), exit $$verdict and $$checks"; \
 	      exit $$((verdict | checks)); } & \
-	    running=$$((running + 1)); \
+	    pids="$$pids $$!"; \
 	done; \
-	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	wait $$layout_chain; \
 	for release in $(SIGNOFF_RELEASES); do \
-	    config=$${release%%:*}; target=$${release#*:}; \
-	    echo "== $$config"; grep -E '^(SIGNOFF|PASS|FAIL|N/A|OPEN)' $(BUILD)/signoff_logs/$$config.log | tail -n 40; \
-	    echo "== $$target"; tail -n 12 $(BUILD)/signoff_logs/$$target.log; \
+	    config=$${release%%:*}; rest=$${release#*:}; target=$${rest%%:*}; \
+	    echo "== $$config"; grep -E '^(SIGNOFF|PASS|FAIL|N/A|OPEN|signoff:)' $(SIGNOFF_LOGS)/$$config.log | tail -n 40; \
+	    echo "== $$target"; tail -n 12 $(SIGNOFF_LOGS)/$$target.log 2>/dev/null || echo "(not run)"; \
 	done; \
 	exit $$status
 
