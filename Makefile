@@ -69,6 +69,10 @@ $(SYNTH_STAMP): | $(LIB_STAMP)
 # Layout stages
 -include flow/flow.mk
 
+# Release 1.0's views alone ("handoff" builds every release's)
+.PHONY: pnr-handoff
+pnr-handoff: $(HANDOFF_STAMP)
+
 # Release 1.1, the ECO on the release 1.0 layout
 include eco/eco.mk
 
@@ -179,7 +183,7 @@ signoff-early: pnr-place
 # get SIGNOFF_JOBS. A layout's own checks run in its slot once its sign-off
 # ends. Every step runs whatever the verdicts before it were, and the
 # target fails if any fails.
-SIGNOFF_RELEASES := coreg:own-checks:pnr-final+handoff \
+SIGNOFF_RELEASES := coreg:own-checks:pnr-final+pnr-handoff \
                     coreg_eco:eco-own-checks:eco-final+eco-handoff \
                     coreg_em:em-own-checks:em-final+em-handoff \
                     coreg_cuts:cuts-own-checks:cuts-final+cuts-handoff \
