@@ -94,6 +94,12 @@ r26-release-2.1              --release PASS;  +0.410   0        +0.099  --      
                              PASS, release
                              1.1 killed out
                              of memory
+r27-signoff-memory           make signoff, 3  +0.410   0        +0.099  --                   --              576,422
+                             side by side: no
+                             verdict (1.2
+                             killed out of
+                             memory, stopped
+                             by hand)
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
