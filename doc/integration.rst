@@ -522,7 +522,8 @@ cfg_clk, release 2.1    3.90 ns      2.14 ns      1.42 ns
 
 The insertion delay is back within 0.45 ns of release 1.3's at the slow
 corner, and the timing views move with it. Read by
-``scripts/view_arcs.py`` from the three releases' views of run r24, at a
+``scripts/view_arcs.py`` from the three releases' views as run r28
+rebuilt them from a clean checkout (run r24's gave the same figures), at a
 sharp clock edge and the m_axis ports' 20 fF:
 
 =================================== ============ ============ ============

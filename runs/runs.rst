@@ -100,6 +100,9 @@ r27-signoff-memory           make signoff, 3  +0.410   0        +0.099  --      
                              killed out of
                              memory, stopped
                              by hand)
+r28-release-2.1              make signoff: 6  +0.410   0        +0.099  --                   deck 0          576,422
+                             of 6 SIGNOFF
+                             PASS, 93 min
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
