@@ -859,11 +859,16 @@ def main():
     parser.add_argument("--detail-above", type=float, default=100.0,
                         help="use of the limit in percent above which --detail lists an element")
     parser.add_argument("--supply", action="append", default=[])
-    parser.add_argument("--clock-rate", type=float, default=2 / CORE_PERIOD_S)
+    parser.add_argument("--period-ns", default="12.0", help="core_clk's period, for the supplies' crest factor")
+    parser.add_argument("--clock-rate", type=float, help="clock transitions a second, by default two a period")
     parser.add_argument("--pending", help="open rows em:LAYOUT:ITEM")
     parser.add_argument("--layout", default="", help="this layout's name in the open rows")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    global CORE_PERIOD_S
+    CORE_PERIOD_S = float(f"{args.period_ns}e-9")
+    if args.clock_rate is None:
+        args.clock_rate = 2 / CORE_PERIOD_S
 
     try:
         tech_layers, order, tech_vias = read_tech_lef(args.tech_lef)
