@@ -88,6 +88,9 @@ include layout2/layout2.mk
 # Release 2.1, release 2.0's placement with a shallow clock tree
 include layout21/layout21.mk
 
+# Release 3.0, the 100 MHz grade on release 1.3's abstract
+include layout3/layout3.mk
+
 # Equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_DIR)/coreg.v
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
