@@ -223,7 +223,29 @@ check pin_layers [expr {![llength $high_pins]}] "[llength $high_pins] signal pin
 # SRAM address and mask drivers
 #
 # Each addr0, addr1 and wmask0 pin that switches has a buffer of its own,
-# whose output lies within about 10 um of the pin.
+# or an inverter pair of its own, whose output lies within about 10 um of
+# the pin.
+proc inverter_pair {output} {
+  set first [[$output getInst] getMaster]
+  if {![string match *inv* [$first getName]]} {
+    return 0
+  }
+  set net [[[$output getInst] findITerm A] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  set paired 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set paired [string match *inv* [[[$other getInst] getMaster] getName]]
+    } elseif {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  expr {$paired && $loads == 1}
+}
+
 set far {}
 set shared {}
 set driven 0
@@ -244,7 +266,7 @@ foreach macro $macros {
     }
     if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
     incr driven
-    if {$loads > 1 || ![string match *buf* [[[$driver getInst] getMaster] getName]]} {
+    if {$loads > 1 || !([string match *buf* [[[$driver getInst] getMaster] getName]] || [inverter_pair $driver])} {
       lappend shared "[$macro getName]/[[$iterm getMTerm] getName]"
     }
     set a [$iterm getBBox]
@@ -258,7 +280,7 @@ foreach macro $macros {
   }
 }
 check sram_pin_drivers [expr {$driven > 0 && ![llength $shared] && ![llength $far]}] \
-  [format "%d pins, %d without a buffer of their own, %d farther than 11 um, farthest %.1f um %s" \
+  [format "%d pins, %d without a buffer or inverter pair of their own, %d farther than 11 um, farthest %.1f um %s" \
     $driven [llength $shared] [llength $far] $farthest [lrange $far 0 3]]
 
 # Scan chains
