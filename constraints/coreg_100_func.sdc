@@ -31,8 +31,8 @@ set_load 0.020 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tus
 # The SRAM Liberty limits addr0, addr1 and wmask0 to 0.04 ns, which no cell
 # meets at ss. The timer takes a slew limit only on the whole design, so
 # those pins are held to this one, which is the SRAM's own limit on its
-# other inputs. Each pin has its own buffer within about 10 um, which gives
-# 0.06 ns there at ss (a buf_4 into 9 fF).
+# other inputs. Each pin has an inverter pair of its own within about
+# 10 um, whose inv_8 meets the 0.04 ns at the typical corner.
 set_max_transition 0.5 [current_design]
 
 # Derates

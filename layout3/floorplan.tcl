@@ -302,12 +302,15 @@ proc flop_width {inst} {
 #
 # addr0, addr1 and wmask0 carry the macro's 0.04 ns limit, which it takes
 # from 10% to 90% of the swing, while the cells' tables give 20% to 80%.
-# A buf_6 gives 32 ps there at the typical corner, 43 ps at the pin, so
-# each pin gets its own buf_12 (28 ps, 38 ps at the pin) at the nearest
-# free place outside the keep-out, fixed before placement and kept from
-# repair. A buf_12 is wider than the pins' 5.4 um pitch, so the drivers
-# take two rows. Pins tied to a constant never switch and get none.
-set driver_master [$db findMaster sky130_fd_sc_hd__buf_12]
+# A buf_6 gives 32 ps there at the typical corner, 43 ps at the pin, and
+# the qualified list stops at drive 8, where a buf_8 still gives 40 ps. So
+# each pin gets an inverter pair of its own: an inv_8 at the nearest free
+# place outside the keep-out, whose output gives about 25 ps (33 ps at the
+# pin), driven by an inv_4 beside it, which keeps the inv_8's input edge
+# sharp. Both are fixed before placement and kept from repair. Pins tied
+# to a constant never switch and get none.
+set driver_master [$db findMaster sky130_fd_sc_hd__inv_8]
+set predriver_master [$db findMaster sky130_fd_sc_hd__inv_4]
 set drivers {}
 dict for {role inst} $macros {
   foreach iterm [$inst getITerms] {
@@ -317,14 +320,20 @@ dict for {role inst} $macros {
     if {[tied $net]} continue
     set stem ${role}_${bus}_$bit
     set driver [odb::dbInst_create $block $driver_master ${stem}_driver]
+    set predriver [odb::dbInst_create $block $predriver_master ${stem}_predriver]
     set driven [odb::dbNet_create $block $stem]
+    set inner [odb::dbNet_create $block ${stem}_inverted]
     $iterm disconnect
     $iterm connect $driven
-    [$driver findITerm X] connect $driven
-    [$driver findITerm A] connect $net
-    place_at $driver {*}[pin_center $iterm] [$driver_master getWidth] X
-    $driver setDoNotTouch 1
-    $driven setDoNotTouch 1
+    [$driver findITerm Y] connect $driven
+    [$driver findITerm A] connect $inner
+    [$predriver findITerm Y] connect $inner
+    [$predriver findITerm A] connect $net
+    place_at $driver {*}[pin_center $iterm] [$driver_master getWidth] Y
+    place_at $predriver {*}[pin_center [$driver findITerm A]] [$predriver_master getWidth] Y
+    foreach object [list $driver $predriver $driven $inner] {
+      $object setDoNotTouch 1
+    }
     lappend drivers $driver
   }
 }
@@ -354,10 +363,13 @@ dict for {role inst} $macros {
       set register_pin D
     } else {
       set source $iterm
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [[$driver getInst] getMaster] eq $driver_master} {
-          set source [[$driver getInst] findITerm A]
-          set net [$source getNet]
+      foreach stage {driver predriver} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match *_$stage [[$driver getInst] getName]]} {
+            set source [[$driver getInst] findITerm A]
+            set net [$source getNet]
+            break
+          }
         }
       }
       foreach driver [$net getITerms] {
