@@ -1413,3 +1413,233 @@ What the check leaves out
 - Any temperature rise of a wire above 100 C from its own heating.
 - Recovery under reversing current, which would lengthen a signal wire's
   life. Ignoring it is pessimistic.
+
+100 MHz grade (release 3.0)
+===========================
+
+Release 3.0 is the engine at 100 MHz. Its function, its throughput of 256
+samples per 272 cycles, its cell list, outline, pins and abstract are
+release 1.3's, so the chip can take it in place of release 1.3. core_clk
+has a period of 10.0 ns and cfg_clk 20.0 ns, from the same source as
+before, and the tester still shifts at 40 ns. The corners are those of the
+earlier releases. Setup takes 360 ps of uncertainty and hold 50 ps, with
+0.2 ns more between the two clocks as under "Clocks, resets and modes".
+On-chip variation is 5% (derates of 0.95 early and 1.05 late), and the
+SRAM arcs take 0.90 and 1.10, because the macro's only view is typical.
+The RTL is release 1.1's but for the two modules under "Changes by unit".
+
+Cycle budget
+------------
+
+Every flip-flop is a scan twin after the floorplan, so a path from
+register to register starts and ends at sdfxtp_1 or sdfrtp_1, through D
+in ``func``. We take their figures from the slow Liberty (ss_100C_1v60)
+at a 0.2 ns clock edge (the tree's aim at the slow corner, "Clock tree",
+Release 2.1), a 0.2 ns data edge and 10 fF on Q, the worse of rise and
+fall. The setup tables are indexed at 0.01, 2.5 and 5 ns only, so these
+are linear interpolations, as the timer makes them.
+
+============= ============== ==============
+Figure (ns)   sdfxtp_1       sdfrtp_1
+============= ============== ==============
+CLK to Q      0.764 (rise)   0.786 (fall)
+setup of D    0.466 (fall)   0.681 (fall)
+setup of SCD  0.565 (fall)   0.835 (fall)
+============= ============== ==============
+
+The grade plans a mean clock arrival of 4.0 ns or less at ss. The late
+derate lengthens the launch branch and the early derate shortens the
+capture branch, and the timer gives back what the two share above their
+common point. We take that shared part as nil, as if the branches parted
+at the root buffer beside the clock pin, which charges 5% of 4.0 ns on
+each side, 0.40 ns in all. This is exact for paths between core_clk and
+cfg_clk, whose trees share nothing inside the block, and a bound for the
+rest. Two registers under one leaf share all but its last stage and pay
+almost nothing. Both registers are taken at the mean arrival, and the skew
+between them moves a path's slack either way. The derates act on cell and
+wire delays, the data path's too, and not on the setup check.
+
+=================================================== ==========
+Register to register, core_clk, ss_100C_1v60        ns
+=================================================== ==========
+period                                              10.000
+setup uncertainty                                   -0.360
+clock OCV, 5% of 4.0 ns on launch and capture       -0.400
+setup of D, sdfrtp_1                                -0.681
+CLK to Q, sdfrtp_1, 0.786 x 1.05                    -0.825
+left for logic and wire, as timed                   7.734
+left for logic and wire at the Liberty's figures    7.366
+=================================================== ==========
+
+Port budgets
+------------
+
+The port budgets keep release 1.3's shares of the period and count, as
+before, from the mean clock arrival at the registers (the constraints take
+the register nearest that mean as the reference). Inside the block an
+input pays its pin buffer, the wire to its registers, its logic and their
+setup, and an output its register's clock to Q, its logic, the wire and
+the pin buffer into the port's load (10 fF, or 20 fF on m_axis). Both pay
+the setup uncertainty and 0.40 ns of clock OCV, with the reference
+register and the path's own taken to share nothing. With 0.681 ns of setup
+and 0.825 ns of clock to Q from above, the time left, as timed, is:
+
+============ ======== ============ ================= =================
+Ports        Clock    Outside the  Input: pin        Output: logic,
+                      block (ns)   buffer, wire and  wire and pin
+                                   logic (ns)        buffer (ns)
+============ ======== ============ ================= =================
+s_axis_*     core_clk 4.0          4.56              4.42
+m_axis_*     core_clk 5.0          3.56              3.42
+s_axil_*     cfg_clk  9.0          9.56              9.42
+scan_*       core_clk 4.0 (40%)    4.41 (to SCD)     4.42
+============ ======== ============ ================= =================
+
+In ``func`` scan_en and scan_mode are held at 0 and not timed. In
+``shift`` every data port keeps 40% of 40 ns (16.0 ns).
+
+Two ports cross most of the die. The s_axis_tvalid cone ends at ingest
+registers about 1 mm of wire from its pin, and the m_axis_tready cone at
+ingest registers about 1.7 mm from the east edge, so the wire takes much
+of their 4.56 ns and 3.56 ns. The ingest therefore puts these two ports at
+the end of their cones ("Changes by unit").
+
+SRAM half cycle
+---------------
+
+The macro registers its inputs on the rising edge and gives read data
+after the falling edge, 5.0 ns later at 10 ns (the constraints give the
+clock an even duty). Its typical view puts dout 0.383 to 0.529 ns after
+that edge, from 1.7 fF to 27.6 fF of load, or 0.42 to 0.58 ns with the
+10% late derate. The capture register beside dout is timed to the next
+rising edge. Each macro clock pin is clocked at the level of a leaf of its
+wrapper's registers ("Clock tree"), so the path pays the same OCV.
+
+=================================================== ==========
+Read, dout to capture register, ss_100C_1v60        ns
+=================================================== ==========
+half period                                         5.000
+dout after the falling edge, 0.529 x 1.10           -0.582
+setup uncertainty and clock OCV                     -0.760
+setup of D, sdfrtp_1                                -0.681
+left for the wire from dout to the register         2.977
+=================================================== ==========
+
+The wire is a few um long, and at 12 ns the same path had 3.98 ns. The kit
+gives no slow view of the macro, so this figure rests on the typical view
+and its 10% derate and is an estimate, like every macro figure here.
+
+The request side has a whole cycle. Each request is registered at the
+macro pins, and each address and mask pin has an inverter pair of its own
+beside it (below). The path takes 0.825 ns of clock to Q, about 0.3 ns in
+the pair and 0.103 ns of macro setup, which leaves about 8.0 ns for a few
+um of wire. The logic
+that forms a request lies before that register, in an ordinary cycle.
+
+Changes by unit
+---------------
+
+The trial run r29 synthesized release 1.1's RTL at 10 ns and placed it on
+release 2.0's floorplan, with scan flops, clock gates, OCV and the
+uncertainty. It failed at one endpoint, by 0.010 ns at placement, in the
+phase generator's low product. The s_axis_tvalid cone passed with only
+0.233 ns, through 15 levels of logic behind its 1 mm of wire, a thin
+margin to carry into routing. With the first changes to those two cones,
+the next placement (run r30) showed two more paths: m_axis_tready through
+u_output's pop and the ingest's credit to s_axis_tready at -0.096 ns, and
+the square's cross term at -0.086 ns. The grade changes two modules and
+the SRAM pin drivers, and its placement (run r31) has no failing endpoint.
+
+coreg_ingest computes every register that a beat or an output pop changes
+for both values of s_axis_tvalid and of the pop (m_axis_tready &
+m_axis_tvalid), and the two ports only select at the end. This covers the
+output credit, s_axis_tready, flush_ready, period_done, the drain count,
+idle and the tile start, so the wire from each of the two pins ends in a
+select just ahead of the registers. Function and port behaviour are
+unchanged. s_axis_tready is still a register, and a tile start still
+waits at the port.
+
+coreg_phase_calc cuts the square's cross term (Uh x Ul) by bytes of Ul and
+the low half of the product (Kt x Q[14:0]) by bytes of Q. The parts are
+registered and added in the next stage's sum, which takes four operands
+instead of three in the square and gains one 35-bit add in the phase. U
+and Kt still enter in cycle 0 and the phase leaves in cycle 5, so the
+table under "Pipeline" and the 11 cycles from line-buffer read to output
+stand. The forward-difference accumulation (the 40-bit add with its
+reseed mux) is unchanged and still closes in one cycle. The cuts add 58
+registers to each calculator, and the grade has 6,561 registers against
+6,445.
+
+The floorplan is release 2.0's (macro places, channels, keep-outs, grid
+and pins) on release 1.3's outline. No path of r29 that touches a macro or
+crosses between macros came within 1.1 ns of failing at placement (the
+line-buffer reads had +1.2 ns, the coefficient reads +1.6 ns and the
+phasor +1.3 to +1.5 ns). The two cones that cross the die end in the
+ingest and are mended in its logic.
+
+The SRAM address and mask pins get an inverter pair each in place of the
+buf_6 of "Macros, channels and power". The macro takes its 40 ps limit
+from 10% to 90% of the swing and the cells' tables give 20% to 80%, so
+the edge at the pin is 4/3 of the table's. A buf_6 gives about 32 ps at
+the typical corner into 8.6 fF (43 ps at the pin), and 90 of the 154 pins
+were over the limit in the first layout ("Design review", row T2). The
+qualified list stops at drive 8, and a buf_8 still gives 30 ps (40 ps at
+the pin). An inv_8 gives about 25 ps (33 ps at the pin) when its own input
+edge is sharp, so it stands at the pin and an inv_4 beside it drives its
+input (about 30 ps on the edge that sets the inv_8's rising output). The
+pair is wider than the pins' 5.4 um pitch, so the drivers take two rows.
+The limit is judged at the typical corner, the only one the macro's view
+has.
+
+Synthesized cells
+-----------------
+
+Release 1.1 at 12 ns has 36,168 cells, its RTL at 10 ns 39,186 (run r29),
+and the grade 39,099 with 6,561 registers (the grade's synthesis). All
+counts are from the synthesis reports of those runs.
+
+================== ============ ============ ======= ================================================
+Unit               1.1, 12 ns   Grade, 10 ns Change  Reason
+================== ============ ============ ======= ================================================
+Deramp             3,623        3,960        +337    faster, larger multipliers at 10 ns
+Line buffer        737          736          -1
+Rotator            1,353        1,355        +2
+Kernel             8,112        8,895        +783    faster, larger multipliers and adder tree
+Reramp             3,885        4,060        +175    faster, larger multipliers
+Output             1,270        1,248        -22
+Phase generator    13,317       14,905       +1,588  faster arithmetic, byte cuts (116 registers)
+Coefficient store  324          319          -5
+Phasor lookup      548          564          +16
+Ingest             580          681          +101    next state for both s_axis_tvalid and pop values
+Table port         136          142          +6
+Register file      2,229        2,173        -56
+Top                54           61           +7
+Total              36,168       39,099       +2,931
+================== ============ ============ ======= ================================================
+
+The small changes either way are synthesis's spread, since a change in
+one module moves the count of every unit (run r09).
+
+Aims of the grade
+-----------------
+
+Besides the specification's limits, the grade has these aims of its own:
+
+========================================== ============================================
+Figure                                     Aim
+========================================== ============================================
+setup at ss_100C_1v60, ``func``            0 ns or more
+mean clock arrival at ss_100C_1v60         4.0 ns or less, cfg_clk within 50 ps of it
+electromigration at 100 C, at 100 MHz      90% of every element's limit or less
+hold buffers                               4.0% of cell area or less
+clock power at 100 MHz, on the workload    9.0 mW or less
+SRAM address and mask pins, tt_025C_1v80   40 ps or less on every pin
+line-buffer read to output port            11 cycles (12 at most)
+========================================== ============================================
+
+The electromigration check charges the nets at 100 MHz, with two clock
+transitions a cycle (2.0e8 a second on core_clk, 1.0e8 on cfg_clk), and
+takes the supplies' RMS bound of "Supply currents" at T = 10 ns. The clock
+tree's cut budget ("Clock tree", Release 2.1) is planned at the same rate.
+The IR-drop check takes 9.6 mW per macro, the 8 mW of "Macros, channels
+and power" scaled to 100 MHz.
