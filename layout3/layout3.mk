@@ -216,13 +216,13 @@ $(V3_TREE_LIB_STAMP): $(V3_BUDGET_STAMP)
 	touch $@
 
 # Clock tree and routing
-V3_CTS_HASH := $(call hash,layout21/cts.tcl layout21/tree_nets.tcl layout2/budget.tcl $(V3_CALIBRATION),$(V3_KEY2) $(V3_TREE_LIB_HASH) $(V3_TREE_CELLS))
+V3_CTS_HASH := $(call hash,layout3/cts.tcl layout21/tree_nets.tcl layout2/budget.tcl $(V3_CALIBRATION),$(V3_KEY2) $(V3_TREE_LIB_HASH) $(V3_TREE_CELLS))
 V3_CTS_STAMP := $(call v3r_stamp,8_cts,$(V3_CTS_HASH),$(V3_PNR_DIR)/8_driver_plan.tsv)
 V3_ROUTE_HASH := $(call hash,layout21/route.tcl layout21/pin_access.tcl layout2/budget.tcl,$(V3_CTS_HASH))
 V3_ROUTE_STAMP := $(call v3r_stamp,9_route,$(V3_ROUTE_HASH))
 
 $(V3_CTS_STAMP): $(V3_PLACE_STAMP) $(V3_TREE_LIB_STAMP)
-	$(call v3r_stage,layout21/cts.tcl,8_cts,$(V3_PNR_DIR)/7_place.odb,LIB_DIR=$(V3_TREE_LIB) CTS_CELLS="$(V3_TREE_CELLS)")
+	$(call v3r_stage,layout3/cts.tcl,8_cts,$(V3_PNR_DIR)/7_place.odb,LIB_DIR=$(V3_TREE_LIB) CTS_CELLS="$(V3_TREE_CELLS)")
 	grep -E '^(clock drivers|mean clock arrival|tree nets)' $(V3_LOGS)/8_cts.log
 	touch $@
 
@@ -273,7 +273,7 @@ $(V3_SETUP_STAMP): $(V3_SLEW_STAMP)
 V3_CUTS_CHECK = python3 scripts/check_driver_cuts.py --tech-lef $(V3_TECH_LEF) --cell-lef $(V3_CELL_LEF) \
   --cell-lef $(V3_SRAM_LEF)
 V3_DRIVER_CUTS = $(V3_CUTS_CHECK) --plan $(V3_PNR_DIR)/8_driver_plan.tsv
-V3_PLAN := $(V3_PNR_DIR)/12_driver_plan.tsv
+V3_PLAN := $(V3_PNR_DIR)/8_driver_plan.tsv
 V3_PLAN_CUTS = $(V3_CUTS_CHECK) --plan $(V3_PLAN)
 V3_FIX_TOOLS := em/net_fix.py em/apply_fix.tcl em/load_def.tcl
 
@@ -366,50 +366,20 @@ $(V3_ANT_STAMP): $(V3_EM_STAMP)
 	$(V3_DRIVER_CUTS) --def $(V3_PNR_DIR)/12_antenna.def --report $(V3_PNR_DIR)/12_antenna_cuts.txt | tail -1 || true
 	touch $@
 
-# cfg_clk's root chain trimmed
-#
-# The chain's inner buffers become clkbuf_4 in place and their nets are
-# routed again, their outputs open only at the planned row's window; the
-# tree's driver plan is written again with the new cells. Then the cut
-# stage as in the rounds above, for the changed drivers alone: an element
-# that finds no room stops the flow.
-V3_BAL_HASH := $(call hash,layout21/balance.tcl layout21/pin_access.tcl $(PNR_RC_RULES),$(V3_ANT_HASH))
-V3_BAL_STAMP := $(call v3r_stamp,12_balance,$(V3_BAL_HASH),$(V3_PLAN) $(V3_PNR_DIR)/12_balance_drivers.txt)
-V3_CHAIN_HASH := $(call hash,layout21/unblock.tcl scripts/check_driver_cuts.py layout21/reroute.tcl $(V3_FIX_TOOLS),$(V3_BAL_HASH))
-V3_CHAIN_STAMP := $(call v3r_stamp,12_chain,$(V3_CHAIN_HASH),$(V3_PNR_DIR)/12_chain_cuts.txt)
-
-$(V3_BAL_STAMP): $(V3_ANT_STAMP)
-	$(call v3r_stage,layout21/balance.tcl,12_balance,$(V3_PNR_DIR)/12_antenna.odb,CORNERS=slow)
-	grep -E '^(balance|pin access|reroute|antenna round)' $(V3_LOGS)/12_balance.log
-	touch $@
-
-$(V3_CHAIN_STAMP): $(V3_BAL_STAMP)
-	@rm -f $(V3_PNR_DIR)/.stamp-12_chain-*
-	$(call v3r_session,layout21/unblock.tcl,12_chain_open,$(V3_PNR_DIR)/12_balance.odb,DB_OUT=$(V3_PNR_DIR)/12_chain_open.odb \
-	  DEF_OUT=$(V3_PNR_DIR)/12_chain_open.def)
-	$(V3_PLAN_CUTS) --def $(V3_PNR_DIR)/12_chain_open.def --report $(V3_PNR_DIR)/12_chain_open_cuts.txt \
-	  --targets $(V3_PNR_DIR)/12_chain_all.tsv | tail -2
-	{ grep -E '^(#|net\b)' $(V3_PNR_DIR)/12_chain_all.tsv; \
-	  grep -F -f <(sed 's/$$/\t/' $(V3_PNR_DIR)/12_balance_drivers.txt) $(V3_PNR_DIR)/12_chain_all.tsv || true; } \
-	  > $(V3_PNR_DIR)/12_chain_targets.tsv
-	$(call v3r_fix,12_chain_fix,$(V3_PNR_DIR)/12_chain_open,$(V3_PNR_DIR)/12_chain_targets.tsv)
-	$(call v3r_stage,layout21/reroute.tcl,12_chain,$(V3_PNR_DIR)/12_chain_fix.odb, \
-	  DISPLACED=$(V3_PNR_DIR)/12_chain_fix_displaced.txt RETRY= STAGE=12_chain)
-	grep -E '^(reroute|antenna round)' $(V3_LOGS)/12_chain.log
-	$(V3_PLAN_CUTS) --def $(V3_PNR_DIR)/12_chain.def --report $(V3_PNR_DIR)/12_chain_cuts.txt | tail -2
-	touch $@
+# No trim of cfg_clk's root chain: release 2.1's stage slows cfg_clk, and
+# here the tree stage leaves cfg_clk later than core_clk already.
 
 # Final views, one corner a session for the timing views
-V3_FINAL_HASH := $(call hash,flow/final.tcl $(PNR_RC_RULES),$(V3_CHAIN_HASH))
+V3_FINAL_HASH := $(call hash,flow/final.tcl $(PNR_RC_RULES),$(V3_ANT_HASH))
 V3_FINAL_STAMP := $(call stamp,$(V3_PNR_DIR),13_final-$(V3_FINAL_HASH),\
                      $(foreach file,coreg.def coreg.odb coreg.v coreg.lef coreg.sdc coreg_slow.lib coreg_fast.lib,$(V3_FINAL_DIR)/$(file)))
 
-$(V3_FINAL_STAMP): $(V3_CHAIN_STAMP)
+$(V3_FINAL_STAMP): $(V3_ANT_STAMP)
 	@rm -f $(V3_PNR_DIR)/.stamp-13_final-*
-	$(call v3r_session,flow/final.tcl,13_final,$(V3_PNR_DIR)/12_chain.odb)
+	$(call v3r_session,flow/final.tcl,13_final,$(V3_PNR_DIR)/12_antenna.odb)
 	grep -v '^set_driving_cell' $(V3_SDC) > $(V3_FINAL_DIR)/views.sdc
-	$(call v3r_session,flow/final.tcl,13_final_slow,$(V3_PNR_DIR)/12_chain.odb,CORNERS=slow SDC_FILE=$(V3_FINAL_DIR)/views.sdc)
-	$(call v3r_session,flow/final.tcl,13_final_fast,$(V3_PNR_DIR)/12_chain.odb,CORNERS=fast SDC_FILE=$(V3_FINAL_DIR)/views.sdc)
+	$(call v3r_session,flow/final.tcl,13_final_slow,$(V3_PNR_DIR)/12_antenna.odb,CORNERS=slow SDC_FILE=$(V3_FINAL_DIR)/views.sdc)
+	$(call v3r_session,flow/final.tcl,13_final_fast,$(V3_PNR_DIR)/12_antenna.odb,CORNERS=fast SDC_FILE=$(V3_FINAL_DIR)/views.sdc)
 	touch $@
 
 # GDS merge

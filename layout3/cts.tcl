@@ -1,0 +1,455 @@
+# Release 3.0: clock trees for core_clk and cfg_clk, on drivers planned with three cuts
+
+source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+proc read_table {path} {
+  set in [open $path r]
+  set header {}
+  set rows {}
+  while {[gets $in line] >= 0} {
+    if {[string match #* $line]} continue
+    set fields [split $line \t]
+    if {$header eq ""} {
+      set header $fields
+      continue
+    }
+    set row {}
+    foreach key $header value $fields {
+      dict set row $key $value
+    }
+    lappend rows $row
+  }
+  close $in
+  return $rows
+}
+
+# Cut budget and calibration
+set budget {}
+foreach row [read_table $::env(CUT_BUDGET)] {
+  dict set budget [dict get $row cell] $row
+}
+set ratio {}
+foreach row [read_table $::env(CALIBRATION)] {
+  dict set ratio [dict get $row class] [dict get $row p95]
+}
+
+proc gate_of {net} {
+  for {set step 0} {$step < 40} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+  error "no clock root behind [$net getName]"
+}
+
+# Registers above the north row
+#
+# The north row's port 1 capture and request registers stand beside their
+# pins at the top edge, 3.4 mm of Manhattan distance from the clock port,
+# where 99% of the registers lie within 2.6 mm. Balanced with the rest,
+# they set every register's insertion delay (4.29 ns mean at the slow
+# corner, against 3.91 ns without them). So they are taken off while the
+# tree is built and hung on a branch of their own afterwards, which
+# leaves them later than the rest. They take SRAM read data and feed the
+# macro's request pins, and the paths into and out of them keep more
+# than 1 ns of setup.
+set north_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram} {
+    set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
+  }
+}
+set north_registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [lindex [$inst getLocation] 1] < $north_top} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  regsub {\.[^.]*$} [$inst getName] "" group
+  dict lappend north_registers [list $group [gate_of [$clock getNet]]] $clock
+  $clock disconnect
+}
+puts "north registers taken off the tree: [llength [concat {*}[dict values $north_registers]]] in [dict size $north_registers] groups"
+
+# SRAM clock pins
+#
+# Taken off while the tree is built, and given a clkbuf_4 leaf each beside
+# the pin afterwards, as in release 2.0.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} continue
+    lappend sram_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# Tree
+#
+# The session reads a Liberty copy in which each tree cell's output limit
+# is its planned load at three cuts over the calibration, so the builder's
+# own limit, at a share of one, is the plan (clkbuf_16 96 fF, clkinv_8
+# 134 fF estimated). Every tree cell keeps a free site on either side, so
+# that the routes of its neighbours stay clear of the driver's via arrays.
+set tree_cells [lmap cell [setting CTS_CELLS {clkinv_4 clkinv_8 clkbuf_4 clkbuf_8 clkbuf_16}] { string cat sky130_fd_sc_hd__ $cell }]
+set_placement_padding -masters $tree_cells -left 1 -right 1
+unset_dont_use $clock_only_cells
+clock_tree_synthesis -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_size [setting CTS_CLUSTER_SIZE 64] -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER 300] \
+  -sink_buffer_max_cap_derate 1.0 -max_sink_slew 0.25 -apply_ndr none
+set_dont_use $clock_only_cells
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SRAM leaves
+#
+# A leaf inverter's input is the inverted clock, so a macro that taps the
+# net ahead of one takes an inverter too. Each macro pin taps the net ahead
+# of the nearest leaf driver of its wrapper's clock domain. Taken among
+# the wrapper's own leaves alone, as in release 2.1, lb3's clk1 tapped a
+# clkbuf_16's net 450 um away and put it at 168% of its plan. The south
+# strip holds few registers, so a pin may still find its nearest leaf
+# 300 um away: there the new cell, of drive 8, stands beside that leaf and
+# drives the long wire itself, so the tapped net keeps its planned load.
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    dict lappend leaf_drivers [gate_of $net] [list [$driver getInst] [$input getNet]]
+  }
+}
+
+set tap_masters [dict create 0 [$db findMaster sky130_fd_sc_hd__clkbuf_4] 1 [$db findMaster sky130_fd_sc_hd__clkinv_4]]
+set far_masters [dict create 0 [$db findMaster sky130_fd_sc_hd__clkbuf_8] 1 [$db findMaster sky130_fd_sc_hd__clkinv_8]]
+set far_leaf [expr {150 * [$block getDbUnitsPerMicron]}]
+
+# Whether a tree net keeps its driver's planned load with one more input,
+# at the largest calibration of any class
+proc has_room {net masters inverted} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {![dict exists $::budget $driver]} {
+    return 1
+  }
+  set input [get_property [lindex [get_lib_pins */[[dict get $masters $inverted] getName]/A] 0] capacitance]
+  set switched [expr {1000 * ([get_property [get_nets [$net getName]] capacitance] + $input) * $::largest_ratio}]
+  set row [dict get $::budget $driver]
+  expr {$switched <= min([dict get $row load_3], [dict get $row load_stack])}
+}
+set largest_ratio [tcl::mathfunc::max {*}[dict values $ratio]]
+foreach iterm $sram_clocks {
+  set macro [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  regsub {u_sram$} [$macro getName] "" wrapper
+  lassign [center [$iterm getBBox]] px py
+  set domain ""
+  foreach inst [$block getInsts] {
+    if {[string first $wrapper [$inst getName]] != 0 || [$inst findITerm CLK] eq "NULL"} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} continue
+    set domain [gate_of $leaf]
+    break
+  }
+  if {$domain eq "" || ![dict exists $leaf_drivers $domain]} {
+    error "no clock domain for [$macro getName]/$pin"
+  }
+  estimate_parasitics -placement
+  set best ""
+  foreach candidate [dict get $leaf_drivers $domain] {
+    lassign $candidate driver input_net
+    lassign [center [$driver getBBox]] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    set inverted [string match *clkinv* [[$driver getMaster] getName]]
+    if {![has_room $input_net [expr {$distance > $far_leaf ? $far_masters : $tap_masters}] $inverted]} continue
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $input_net $inverted $x $y]
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net with room for [$macro getName]/$pin"
+  }
+  set far [expr {[lindex $best 0] > $far_leaf}]
+  set leaf_master [dict get [expr {$far ? $far_masters : $tap_masters}] [lindex $best 2]]
+  set output [expr {[lindex $best 2] ? "Y" : "X"}]
+  set name [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]_$pin
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm $output] connect $net
+  $iterm connect $net
+  if {$far} {
+    lassign [lrange $best 3 4] px py
+  }
+  $buffer setLocation [expr {$px - [$leaf_master getWidth] / 2}] [expr {$py - [$leaf_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM leaf %s/%s: %s fed from %s, %.0f um away" [$macro getName] $pin [$leaf_master getName] \
+    [[lindex $best 1] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+}
+# North branches
+#
+# Each group's registers take leaves of up to 14 beside them. A leaf is
+# fed by a chain of drive-8 cells at most 250 um apart, which starts
+# beside the nearest leaf driver of its clock domain with room on its
+# input net, so that no net of the chain or of the tree carries the long
+# wire north alone. The chain runs up the nearest channel beside the
+# north row's macros, since a cell placed over a macro would be moved far
+# off its line.
+set channels {}
+set north_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram || [[$inst getBBox] yMax] != $north_top} continue
+  list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}]]
+lappend channels [expr {([[$block getCoreArea] xMin] + [lindex $north_boxes 0 0]) / 2}]
+for {set index 1} {$index < [llength $north_boxes]} {incr index} {
+  lappend channels [expr {([lindex $north_boxes [expr {$index - 1}] 1] + [lindex $north_boxes $index 0]) / 2}]
+}
+lappend channels [expr {([lindex $north_boxes end 1] + [[$block getCoreArea] xMax]) / 2}]
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    dict lappend leaf_drivers [gate_of $net] [list [$driver getInst] [$input getNet]]
+  }
+}
+set chain_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set chain_step [expr {250 * [$block getDbUnitsPerMicron]}]
+
+proc new_cell {master name input x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block clknet_[string range $name 7 end]]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc point_along {path length} {
+  set points $path
+  for {set index 0} {$index + 3 < [llength $points]} {incr index 2} {
+    lassign [lrange $points $index [expr {$index + 3}]] x0 y0 x1 y1
+    set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length <= $piece || $index + 5 >= [llength $points]} {
+      set share [expr {$piece > 0 ? min(1.0, double($length) / $piece) : 0.0}]
+      return [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+    }
+    set length [expr {$length - $piece}]
+  }
+}
+
+set leaves 0
+set cells 0
+dict for {key clocks} $north_registers {
+  lassign $key group domain
+  set sorted [lsort -integer -index 0 [lmap iterm $clocks {list [lindex [center [[$iterm getInst] getBBox]] 0] $iterm}]]
+  for {set first 0} {$first < [llength $sorted]} {incr first 14} {
+    set members [lmap entry [lrange $sorted $first [expr {$first + 13}]] {lindex $entry 1}]
+    set sx 0
+    set sy 0
+    foreach iterm $members {
+      lassign [center [[$iterm getInst] getBBox]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set gx [expr {$sx / [llength $members]}]
+    set gy [expr {$sy / [llength $members]}]
+    estimate_parasitics -placement
+    set best ""
+    foreach candidate [dict get $leaf_drivers $domain] {
+      lassign $candidate driver input_net
+      lassign [center [$driver getBBox]] x y
+      set inverted [string match *clkinv* [[$driver getMaster] getName]]
+      if {![has_room $input_net $far_masters $inverted]} continue
+      foreach cx $channels {
+        set distance [expr {abs($x - $cx) + abs($y - $gy) + abs($cx - $gx)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $input_net $inverted $x $y $cx]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no tree net with room for a north leaf of $group"
+    }
+    lassign $best distance net inverted tx ty cx
+    set path [list $tx $ty $cx $ty $cx $gy $gx $gy]
+    set steps [expr {max(1, int(ceil(double($distance) / $chain_step)))}]
+    set net [new_cell [dict get $far_masters $inverted] clkbuf_north_${leaves}_0 $net $tx $ty]
+    incr cells
+    for {set step 1} {$step <= $steps} {incr step} {
+      lassign [point_along $path [expr {double($step) / $steps * $distance}]] x y
+      set net [new_cell $chain_master clkbuf_north_${leaves}_$step $net $x $y]
+      incr cells
+    }
+    foreach iterm $members {
+      $iterm connect $net
+    }
+    puts [format "north leaf %d: %s, %d registers, %d cells from %s, %.0f um away" $leaves $group [llength $members] \
+      [expr {$steps + 1}] [[lindex $best 1] getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    incr leaves
+  }
+}
+puts "north branches: $leaves leaves, $cells cells"
+
+global_connect
+detailed_placement
+
+set clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Balance between the clocks
+#
+# cfg_clk has a tenth of the sinks and comes out earlier, so its root gets
+# a chain of buffers until the mean arrivals at the slow corner agree.
+proc delay_root {clock} {
+  set port [$::block findBTerm $clock]
+  set location [list [ord::dbu_to_microns [[$port getBBox] xMin]] [ord::dbu_to_microns [[$::block getCoreArea] yMin]]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [[$port getNet] getName] \
+    -buffer_name ${clock}_delay -net_name ${clock}_delay -location $location
+  estimate_parasitics -placement
+}
+set latency [dict create core_clk [mean_clock_arrival core_clk slow] cfg_clk [mean_clock_arrival cfg_clk slow]]
+set early [expr {[dict get $latency cfg_clk] < [dict get $latency core_clk] ? "cfg_clk" : "core_clk"}]
+set late [expr {$early eq "cfg_clk" ? "core_clk" : "cfg_clk"}]
+set step 0.0
+for {set count 0} {$count < 40} {incr count} {
+  set gap [expr {[dict get $latency $late] - [dict get $latency $early]}]
+  if {$gap < max(0.05, $step / 2)} break
+  delay_root $early
+  set before [dict get $latency $early]
+  dict set latency $early [mean_clock_arrival $early slow]
+  set step [expr {[dict get $latency $early] - $before}]
+  if {$step <= 0} break
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "mean clock arrival at the slow corner: core_clk %.3f ns, cfg_clk %.3f ns" \
+  [mean_clock_arrival core_clk slow] [mean_clock_arrival cfg_clk slow]]
+report_clock_skew
+
+# Tree nets and their plan
+#
+# Each driver's estimated load, times its class's calibration, is held
+# against the cell's planned load at its planned cuts.
+set ::env(TREE_NETS) $pnr_dir/8_tree_nets.tsv
+source [file join [file dirname [file normalize [info script]]] .. layout21 tree_nets.tcl]
+
+# A driver is planned with the fewest cuts, two at least, whose load
+# covers its estimate times its class's calibration. The cut stage lays
+# three where the bar holds them.
+set plan [open $pnr_dir/8_driver_plan.tsv w]
+puts $plan "# Generated by layout21/cts.tcl: the cuts that every clock tree driver was planned with"
+puts $plan "net\tdriver\tcell\tclass\testimate_ff\tswitched_ff\tplanned_ff\tuse\tcuts\trows"
+set worst {0 ""}
+set over 0
+set drivers 0
+set counts {}
+foreach row [read_table $pnr_dir/8_tree_nets.tsv] {
+  if {[dict get $row inverted] && [dict get $row class] in {leaf sram_leaf}} {
+    error "[dict get $row net] reaches registers with the clock inverted"
+  }
+  set cell [dict get $row cell]
+  if {![dict exists $budget $cell]} continue
+  set estimate [expr {1000 * [dict get $row estimate_pf]}]
+  set switched [expr {$estimate * [dict get $ratio [dict get $row class]]}]
+  set stack [dict get $budget $cell load_stack]
+  set rows [dict get $budget $cell cuts]
+  set cuts $rows
+  foreach count {2 3} {
+    if {$count <= $rows && $switched <= min([dict get $budget $cell load_$count], $stack)} {
+      set cuts $count
+      break
+    }
+  }
+  set planned [expr {min([dict get $budget $cell load_$cuts], $stack)}]
+  set use [expr {$switched / $planned}]
+  dict incr counts $cuts
+  puts $plan [join [list [dict get $row net] [dict get $row driver] $cell [dict get $row class] \
+    [format %.1f $estimate] [format %.1f $switched] [format %.1f $planned] [format %.3f $use] $cuts $rows] \t]
+  incr drivers
+  if {$use > [lindex $worst 0]} {
+    set worst [list $use "[dict get $row net] ($cell, [format %.1f $switched] fF)"]
+  }
+  if {$use > 1.0} {
+    incr over
+  }
+}
+close $plan
+puts [format "clock drivers against the cut budget: %d drivers, worst %.0f%% on %s, %d over" \
+  $drivers [expr {100 * [lindex $worst 0]}] [lindex $worst 1] $over]
+puts "clock drivers by planned cuts: $counts"
+
+# Strong signal drivers left from placement
+#
+# Placement's timing repair put in buffers and inverters of drive 6 to 16
+# before any EM limit applied. Release 2.0's deep tree gave the repair
+# below reason to take most of them out; a shallow tree leaves them on
+# their long wires (net4092, an inv_8, read 174% on a via cut in run
+# r22). Each becomes its drive-4 twin here, and the repair below, which
+# picks nothing stronger, mends the timing. The SRAM pins' own drivers
+# are kept as the floorplan placed them.
+set weakened 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__(buf|inv)_(6|8|12|16)$} [[$inst getMaster] getName] -> kind drive]} continue
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock || [$inst isDoNotTouch]} continue
+  $inst swapMaster [$db findMaster sky130_fd_sc_hd__${kind}_4]
+  incr weakened
+}
+puts "signal drivers: $weakened buffers and inverters above drive 4 made drive 4"
+estimate_parasitics -placement
+
+# Repair
+source [file join [file dirname [file normalize [info script]]] .. layout2 budget.tcl]
+repair_timing -setup -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+
+save_stage 8_cts
