@@ -162,6 +162,7 @@ test: lib
 	bash tests/cell_list.sh $(BUILD)/lib
 	bash tests/cfg_reset_read.sh $(BUILD)
 	bash tests/driver_cuts.sh
+	bash tests/grade_equiv.sh
 
 SIGNOFF_JOBS ?= 5
 

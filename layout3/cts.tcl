@@ -213,118 +213,42 @@ foreach iterm $sram_clocks {
   puts [format "SRAM leaf %s/%s: %s fed from %s, %.0f um away" [$macro getName] $pin [$leaf_master getName] \
     [[lindex $best 1] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
 }
-# North branches
+# North trees
 #
-# Each group's registers take leaves of up to 14 beside them. A leaf is
-# fed by a chain of drive-8 cells at most 250 um apart, which starts
-# beside the nearest leaf driver of its clock domain with room on its
-# input net, so that no net of the chain or of the tree carries the long
-# wire north alone. The chain runs up the nearest channel beside the
-# north row's macros, since a cell placed over a macro would be moved far
-# off its line.
-set channels {}
-set north_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram || [[$inst getBBox] yMax] != $north_top} continue
-  list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
-}]]
-lappend channels [expr {([[$block getCoreArea] xMin] + [lindex $north_boxes 0 0]) / 2}]
-for {set index 1} {$index < [llength $north_boxes]} {incr index} {
-  lappend channels [expr {([lindex $north_boxes [expr {$index - 1}] 1] + [lindex $north_boxes $index 0]) / 2}]
-}
-lappend channels [expr {([lindex $north_boxes end 1] + [[$block getCoreArea] xMax]) / 2}]
-set leaf_drivers {}
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} continue
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-    dict lappend leaf_drivers [gate_of $net] [list [$driver getInst] [$input getNet]]
-  }
-}
-set chain_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
-set chain_step [expr {250 * [$block getDbUnitsPerMicron]}]
-
-proc new_cell {master name input x y} {
-  set inst [odb::dbInst_create $::block $master $name]
-  set net [odb::dbNet_create $::block clknet_[string range $name 7 end]]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-proc point_along {path length} {
-  set points $path
-  for {set index 0} {$index + 3 < [llength $points]} {incr index 2} {
-    lassign [lrange $points $index [expr {$index + 3}]] x0 y0 x1 y1
-    set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$length <= $piece || $index + 5 >= [llength $points]} {
-      set share [expr {$piece > 0 ? min(1.0, double($length) / $piece) : 0.0}]
-      return [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
-    }
-    set length [expr {$length - $piece}]
-  }
-}
-
-set leaves 0
-set cells 0
+# Each group's registers get a tree of their own, built by the tree
+# builder on a net that a clkbuf_4 beside their clock gate drives from the
+# gate's output. These trees start at the gate's time and reach the top
+# edge sooner than the main tree's balanced branches would, and the
+# balance below delays each to the main tree's mean.
+set north_nets {}
+set root_master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
+set index 0
 dict for {key clocks} $north_registers {
   lassign $key group domain
-  set sorted [lsort -integer -index 0 [lmap iterm $clocks {list [lindex [center [[$iterm getInst] getBBox]] 0] $iterm}]]
-  for {set first 0} {$first < [llength $sorted]} {incr first 14} {
-    set members [lmap entry [lrange $sorted $first [expr {$first + 13}]] {lindex $entry 1}]
-    set sx 0
-    set sy 0
-    foreach iterm $members {
-      lassign [center [[$iterm getInst] getBBox]] x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-    }
-    set gx [expr {$sx / [llength $members]}]
-    set gy [expr {$sy / [llength $members]}]
-    estimate_parasitics -placement
-    set best ""
-    foreach candidate [dict get $leaf_drivers $domain] {
-      lassign $candidate driver input_net
-      lassign [center [$driver getBBox]] x y
-      set inverted [string match *clkinv* [[$driver getMaster] getName]]
-      if {![has_room $input_net $far_masters $inverted]} continue
-      foreach cx $channels {
-        set distance [expr {abs($x - $cx) + abs($y - $gy) + abs($cx - $gx)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $input_net $inverted $x $y $cx]
-        }
-      }
-    }
-    if {$best eq ""} {
-      error "no tree net with room for a north leaf of $group"
-    }
-    lassign $best distance net inverted tx ty cx
-    set path [list $tx $ty $cx $ty $cx $gy $gx $gy]
-    set steps [expr {max(1, int(ceil(double($distance) / $chain_step)))}]
-    set net [new_cell [dict get $far_masters $inverted] clkbuf_north_${leaves}_0 $net $tx $ty]
-    incr cells
-    for {set step 1} {$step <= $steps} {incr step} {
-      lassign [point_along $path [expr {double($step) / $steps * $distance}]] x y
-      set net [new_cell $chain_master clkbuf_north_${leaves}_$step $net $x $y]
-      incr cells
-    }
-    foreach iterm $members {
-      $iterm connect $net
-    }
-    puts [format "north leaf %d: %s, %d registers, %d cells from %s, %.0f um away" $leaves $group [llength $members] \
-      [expr {$steps + 1}] [[lindex $best 1] getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
-    incr leaves
+  set gate [$block findInst $domain]
+  if {$gate eq "NULL"} {
+    error "the registers of $group have no clock gate"
   }
+  lassign [center [$gate getBBox]] gx gy
+  set root [odb::dbInst_create $block $root_master clkbuf_north_$index]
+  set net [odb::dbNet_create $block clknet_north_$index]
+  $net setSigType CLOCK
+  [$root findITerm A] connect [[$gate findITerm GCLK] getNet]
+  [$root findITerm X] connect $net
+  $root setLocation $gx $gy
+  $root setPlacementStatus PLACED
+  foreach iterm $clocks {
+    $iterm connect $net
+  }
+  dict set north_nets [$net getName] $clocks
+  incr index
 }
-puts "north branches: $leaves leaves, $cells cells"
+detailed_placement
+unset_dont_use $clock_only_cells
+clock_tree_synthesis -clk_nets [dict keys $north_nets] -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_size [setting CTS_CLUSTER_SIZE 64] -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER 300] \
+  -sink_buffer_max_cap_derate 1.0 -max_sink_slew 0.25 -apply_ndr none
+set_dont_use $clock_only_cells
 
 global_connect
 detailed_placement
@@ -360,6 +284,42 @@ for {set count 0} {$count < 40} {incr count} {
 }
 detailed_placement
 estimate_parasitics -placement
+# North trees against the main tree
+#
+# A north tree's root net gets a chain of clkbuf_8 until its registers' mean
+# arrival at the slow corner comes within half a step of core_clk's mean.
+proc mean_arrival {clocks} {
+  set sum 0.0
+  foreach iterm $clocks {
+    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $clocks]}
+}
+set target [mean_clock_arrival core_clk slow]
+dict for {name clocks} $north_nets {
+  set step 0.0
+  for {set count 0} {$count < 20} {incr count} {
+    set arrival [mean_arrival $clocks]
+    if {$target - $arrival < max(0.05, $step / 2)} break
+    set root ""
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set root [$iterm getInst]
+      }
+    }
+    lassign [center [$root getBBox]] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $name -buffer_name ${name}_delay -net_name ${name}_delay \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival $clocks] - $arrival}]
+    if {$step <= 0} break
+  }
+  puts [format "north tree %s: %d registers, mean arrival %.3f ns against core_clk's %.3f ns, %d delay buffers" \
+    $name [llength $clocks] [mean_arrival $clocks] $target $count]
+}
+detailed_placement
+estimate_parasitics -placement
+
 puts [format "mean clock arrival at the slow corner: core_clk %.3f ns, cfg_clk %.3f ns" \
   [mean_clock_arrival core_clk slow] [mean_clock_arrival cfg_clk slow]]
 report_clock_skew

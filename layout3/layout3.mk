@@ -17,11 +17,11 @@ V3_OWN_RTL := $(if $(filter release11,$(V3_RTL_SET)),,$(sort $(wildcard rtl100/*
 V3_SDC := constraints/coreg_100_func.sdc
 V3_SHIFT_SDC := constraints/coreg_shift.sdc
 
-.PHONY: v3-src v3-synth v3-place v3-trial-report
+.PHONY: v3-src v3-synth v3-place v3-trial-report v3-last-cuts
 
 # Sources: release 1.1's copy, with the grade's modules in place of its own.
 # design.json of the copy names the copy's files and the grade's clocks.
-V3_SRC_HASH := $(call hash,$(V3_OWN_RTL) layout3/layout3.mk,$(ECO_SRC_HASH) $(V3_RTL_SET))
+V3_SRC_HASH := $(call hash,$(V3_OWN_RTL),$(ECO_SRC_HASH) $(V3_RTL_SET) copy-1)
 V3_SRC_STAMP := $(call stamp,$(V3_SRC),$(V3_SRC_HASH),$(V3_SRC)/design.json)
 
 v3-src: $(V3_SRC_STAMP)
@@ -366,20 +366,55 @@ $(V3_ANT_STAMP): $(V3_EM_STAMP)
 	$(V3_DRIVER_CUTS) --def $(V3_PNR_DIR)/12_antenna.def --report $(V3_PNR_DIR)/12_antenna_cuts.txt | tail -1 || true
 	touch $@
 
+# Last cuts at the tree drivers
+#
+# The router's last passes may take a tree driver's net up again as a
+# neighbour of a net that gave way, and lay it with single cuts: in run
+# r32 one driver came back so after each of the four rounds. Here every
+# driver still below its plan gets its planned cut count, not the bar's,
+# and only where no other net must give way, so nothing is routed again.
+# A driver that finds no room stops the flow.
+V3_LAST_HASH := $(call hash,scripts/check_driver_cuts.py $(V3_FIX_TOOLS),$(V3_ANT_HASH))
+V3_LAST_STAMP := $(call v3r_stamp,12_last_cuts,$(V3_LAST_HASH),$(V3_PNR_DIR)/12_last_cuts.txt)
+
+$(V3_LAST_STAMP): $(V3_ANT_STAMP)
+	@rm -f $(V3_PNR_DIR)/.stamp-12_last_cuts-*
+	$(V3_DRIVER_CUTS) --def $(V3_PNR_DIR)/12_antenna.def --report $(V3_PNR_DIR)/12_last_open.txt \
+	  --targets $(V3_PNR_DIR)/12_last_all.tsv | tail -2
+	awk -F '\t' 'BEGIN { OFS = "\t" } /^(#|net\t)/ { print; next } { $$13 = $$14; print }' \
+	  $(V3_PNR_DIR)/12_last_all.tsv > $(V3_PNR_DIR)/12_last_targets.tsv
+	if grep -q -v -E '^(#|net\b)' $(V3_PNR_DIR)/12_last_targets.tsv; then \
+	  python3 em/net_fix.py --tech-lef $(V3_TECH_LEF) --cell-lef $(V3_CELL_LEF) --cell-lef $(V3_SRAM_LEF) \
+	    --def $(V3_PNR_DIR)/12_antenna.def --targets $(V3_PNR_DIR)/12_last_targets.tsv \
+	    --plan $(V3_PNR_DIR)/12_last_plan.txt --out $(V3_PNR_DIR)/12_last_edit.def \
+	    > $(V3_LOGS)/12_last_edit.log 2>&1 || { tail -20 $(V3_LOGS)/12_last_edit.log; exit 1; }; \
+	else \
+	  echo "EM: no element listed" > $(V3_LOGS)/12_last_edit.log; : > $(V3_PNR_DIR)/12_last_plan.txt; \
+	  cp $(V3_PNR_DIR)/12_antenna.def $(V3_PNR_DIR)/12_last_edit.def; \
+	fi
+	grep -E '^EM: ([0-9]+ (elements|nets)|no element)' $(V3_LOGS)/12_last_edit.log
+	$(call v3r_session,em/apply_fix.tcl,12_last_cuts,$(V3_PNR_DIR)/12_antenna.odb,FIX_PLAN=$(V3_PNR_DIR)/12_last_plan.txt \
+	  DB_OUT=$(V3_PNR_DIR)/12_last_cuts.odb DEF_OUT=$(V3_PNR_DIR)/12_last_cuts.def)
+	$(call v3r_session,em/load_def.tcl,12_last_check,,VIEW_DIR=$(V3_PNR_DIR)/views DEF_IN=$(V3_PNR_DIR)/12_last_edit.def \
+	  DB_OUT=$(V3_PNR_DIR)/12_last_check.odb DEF_OUT=$(V3_PNR_DIR)/12_last_check.def)
+	cmp $(V3_PNR_DIR)/12_last_cuts.def $(V3_PNR_DIR)/12_last_check.def
+	$(V3_DRIVER_CUTS) --def $(V3_PNR_DIR)/12_last_cuts.def --report $(V3_PNR_DIR)/12_last_cuts.txt | tail -2
+	touch $@
+
 # No trim of cfg_clk's root chain: release 2.1's stage slows cfg_clk, and
 # here the tree stage leaves cfg_clk later than core_clk already.
 
 # Final views, one corner a session for the timing views
-V3_FINAL_HASH := $(call hash,flow/final.tcl $(PNR_RC_RULES),$(V3_ANT_HASH))
+V3_FINAL_HASH := $(call hash,flow/final.tcl $(PNR_RC_RULES),$(V3_LAST_HASH))
 V3_FINAL_STAMP := $(call stamp,$(V3_PNR_DIR),13_final-$(V3_FINAL_HASH),\
                      $(foreach file,coreg.def coreg.odb coreg.v coreg.lef coreg.sdc coreg_slow.lib coreg_fast.lib,$(V3_FINAL_DIR)/$(file)))
 
-$(V3_FINAL_STAMP): $(V3_ANT_STAMP)
+$(V3_FINAL_STAMP): $(V3_LAST_STAMP)
 	@rm -f $(V3_PNR_DIR)/.stamp-13_final-*
-	$(call v3r_session,flow/final.tcl,13_final,$(V3_PNR_DIR)/12_antenna.odb)
+	$(call v3r_session,flow/final.tcl,13_final,$(V3_PNR_DIR)/12_last_cuts.odb)
 	grep -v '^set_driving_cell' $(V3_SDC) > $(V3_FINAL_DIR)/views.sdc
-	$(call v3r_session,flow/final.tcl,13_final_slow,$(V3_PNR_DIR)/12_antenna.odb,CORNERS=slow SDC_FILE=$(V3_FINAL_DIR)/views.sdc)
-	$(call v3r_session,flow/final.tcl,13_final_fast,$(V3_PNR_DIR)/12_antenna.odb,CORNERS=fast SDC_FILE=$(V3_FINAL_DIR)/views.sdc)
+	$(call v3r_session,flow/final.tcl,13_final_slow,$(V3_PNR_DIR)/12_last_cuts.odb,CORNERS=slow SDC_FILE=$(V3_FINAL_DIR)/views.sdc)
+	$(call v3r_session,flow/final.tcl,13_final_fast,$(V3_PNR_DIR)/12_last_cuts.odb,CORNERS=fast SDC_FILE=$(V3_FINAL_DIR)/views.sdc)
 	touch $@
 
 # GDS merge
@@ -520,3 +555,4 @@ v3-images: $(V3_FINAL_STAMP)
 	  | tee $(V3_IMAGE_DIR)/clock_tree_3.0.txt
 	python3 scripts/congestion_map.py --guides $(V3_PNR_DIR)/reports/route.guide --def $(V3_FINAL_DIR)/coreg.def \
 	  --png $(V3_IMAGE_DIR)/congestion_3.0.png --report $(V3_IMAGE_DIR)/congestion_3.0.txt
+v3-last-cuts: $(V3_LAST_STAMP)
