@@ -175,7 +175,7 @@ signoff-function:
 signoff-early: pnr-place
 	signoff run signoff/coreg.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
-# The whole sign-off of releases 1.0 to 2.1, each followed by the
+# The whole sign-off of releases 1.0 to 3.0, each followed by the
 # project's own checks on its layout. The layouts are built one after the
 # other in the background, each release's stages in turn, and a release's
 # sign-off starts as soon as its layout and views are built and a slot is
@@ -192,7 +192,8 @@ SIGNOFF_RELEASES := coreg:own-checks:pnr-final+pnr-handoff \
                     coreg_em:em-own-checks:em-final+em-handoff \
                     coreg_cuts:cuts-own-checks:cuts-final+cuts-handoff \
                     coreg_v2:layout2-own-checks:layout2-final+layout2-gate+layout2-handoff \
-                    coreg_v21:layout21-own-checks:layout21-final+layout21-gate+layout21-handoff
+                    coreg_v21:layout21-own-checks:layout21-final+layout21-gate+layout21-handoff \
+                    coreg_100:v3-own-checks:v3-final+v3-gate+v3-handoff
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_JOBS_BESIDE_LAYOUT ?= 3
 SIGNOFF_RUN ?= signoff run
@@ -255,6 +256,9 @@ ci:
 	$(call ci_step,early sign-off,$(MAKE) --no-print-directory signoff-early)
 	$(call ci_step,floorplan and scan check,$(MAKE) --no-print-directory pnr-check)
 	$(call ci_step,release 2.1 clock tree on release 2.0's placement and early sign-off,$(MAKE) --no-print-directory layout21-early)
+	$(call ci_step,release 3.0 synthesis at 10 ns and layout to placement,$(MAKE) --no-print-directory v3-place)
+	$(call ci_step,release 3.0 equivalence of the placed netlist,$(MAKE) --no-print-directory v3-equiv-place)
+	$(call ci_step,release 3.0 early sign-off,$(MAKE) --no-print-directory v3-early)
 
 clean-stamps:
 	rm -f $(BUILD)/*/.stamp-*

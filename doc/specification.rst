@@ -1548,7 +1548,9 @@ margin to carry into routing. With the first changes to those two cones,
 the next placement (run r30) showed two more paths: m_axis_tready through
 u_output's pop and the ingest's credit to s_axis_tready at -0.096 ns, and
 the square's cross term at -0.086 ns. The grade changes two modules and
-the SRAM pin drivers, and its placement (run r31) has no failing endpoint.
+the SRAM pin drivers. Its placement (run r31) missed at one reramp
+product by 7 ps, within the 0.5 ns that placement may miss by, and with
+the inverter pairs at the SRAM pins no endpoint failed (run r32, +0.038 ns).
 
 coreg_ingest computes every register that a beat or an output pop changes
 for both values of s_axis_tvalid and of the pop (m_axis_tready &

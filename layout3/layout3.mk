@@ -370,34 +370,54 @@ $(V3_ANT_STAMP): $(V3_EM_STAMP)
 #
 # The router's last passes may take a tree driver's net up again as a
 # neighbour of a net that gave way, and lay it with single cuts: in run
-# r32 one driver came back so after each of the four rounds. Here every
-# driver still below its plan gets its planned cut count, not the bar's,
-# and only where no other net must give way, so nothing is routed again.
-# A driver that finds no room stops the flow.
-V3_LAST_HASH := $(call hash,scripts/check_driver_cuts.py $(V3_FIX_TOOLS),$(V3_ANT_HASH))
+# r32 one driver came back so after each of the four rounds, and in r34
+# three came back after the antenna stage. A fifth round after the
+# antenna stage lays the rows again. Then every driver still below its plan
+# gets its planned cut count, not the bar's, where no other net must give
+# way. A driver that finds no room is routed again behind a blockage on its
+# old first via, and the same fix follows for every driver, with no net
+# giving way. A driver that still finds no room stops the flow.
+# $(call v3_last_fix,stage,database and DEF in,more options): every
+# driver below its plan gets its planned cuts where no other net gives way
+define v3_last_fix
+	$(V3_DRIVER_CUTS) --def $(2).def --report $(V3_PNR_DIR)/$(1)_open.txt --targets $(V3_PNR_DIR)/$(1)_all.tsv | tail -2
+	awk -F '\t' 'BEGIN { OFS = "\t" } /^(#|net\t)/ { print; next } { $$13 = $$14; print }' \
+	  $(V3_PNR_DIR)/$(1)_all.tsv > $(V3_PNR_DIR)/$(1)_targets.tsv
+	: > $(V3_PNR_DIR)/$(1)_unfixed.txt
+	if grep -q -v -E '^(#|net\b)' $(V3_PNR_DIR)/$(1)_targets.tsv; then \
+	  python3 em/net_fix.py --tech-lef $(V3_TECH_LEF) --cell-lef $(V3_CELL_LEF) --cell-lef $(V3_SRAM_LEF) \
+	    --def $(2).def --targets $(V3_PNR_DIR)/$(1)_targets.tsv $(3) \
+	    --plan $(V3_PNR_DIR)/$(1)_plan.txt --out $(V3_PNR_DIR)/$(1)_edit.def \
+	    > $(V3_LOGS)/$(1)_edit.log 2>&1 || { tail -20 $(V3_LOGS)/$(1)_edit.log; exit 1; }; \
+	else \
+	  echo "EM: no element listed" > $(V3_LOGS)/$(1)_edit.log; : > $(V3_PNR_DIR)/$(1)_plan.txt; \
+	  cp $(2).def $(V3_PNR_DIR)/$(1)_edit.def; \
+	fi
+	grep -E '^EM: ([0-9]+ (elements|nets)|no element|NOT FIXED)' $(V3_LOGS)/$(1)_edit.log | cut -c1-200
+	$(call v3r_session,em/apply_fix.tcl,$(1),$(2).odb,FIX_PLAN=$(V3_PNR_DIR)/$(1)_plan.txt \
+	  DB_OUT=$(V3_PNR_DIR)/$(1).odb DEF_OUT=$(V3_PNR_DIR)/$(1).def)
+	$(call v3r_session,em/load_def.tcl,$(1)_check,,VIEW_DIR=$(V3_PNR_DIR)/views DEF_IN=$(V3_PNR_DIR)/$(1)_edit.def \
+	  DB_OUT=$(V3_PNR_DIR)/$(1)_check.odb DEF_OUT=$(V3_PNR_DIR)/$(1)_check.def)
+	cmp $(V3_PNR_DIR)/$(1).def $(V3_PNR_DIR)/$(1)_check.def
+endef
+
+$(eval $(call v3r_round,5,$(V3_PNR_DIR)/12_antenna.odb,$(V3_ANT_HASH),$(V3_ANT_STAMP),,retry))
+
+V3_LAST_HASH := $(call hash,scripts/check_driver_cuts.py $(V3_FIX_TOOLS),$(V3_ROUND5_HASH))
 V3_LAST_STAMP := $(call v3r_stamp,12_last_cuts,$(V3_LAST_HASH),$(V3_PNR_DIR)/12_last_cuts.txt)
 
-$(V3_LAST_STAMP): $(V3_ANT_STAMP)
+$(V3_LAST_STAMP): $(V3_ROUND5_STAMP)
 	@rm -f $(V3_PNR_DIR)/.stamp-12_last_cuts-*
-	$(V3_DRIVER_CUTS) --def $(V3_PNR_DIR)/12_antenna.def --report $(V3_PNR_DIR)/12_last_open.txt \
-	  --targets $(V3_PNR_DIR)/12_last_all.tsv | tail -2
-	awk -F '\t' 'BEGIN { OFS = "\t" } /^(#|net\t)/ { print; next } { $$13 = $$14; print }' \
-	  $(V3_PNR_DIR)/12_last_all.tsv > $(V3_PNR_DIR)/12_last_targets.tsv
-	if grep -q -v -E '^(#|net\b)' $(V3_PNR_DIR)/12_last_targets.tsv; then \
-	  python3 em/net_fix.py --tech-lef $(V3_TECH_LEF) --cell-lef $(V3_CELL_LEF) --cell-lef $(V3_SRAM_LEF) \
-	    --def $(V3_PNR_DIR)/12_antenna.def --targets $(V3_PNR_DIR)/12_last_targets.tsv \
-	    --plan $(V3_PNR_DIR)/12_last_plan.txt --out $(V3_PNR_DIR)/12_last_edit.def \
-	    > $(V3_LOGS)/12_last_edit.log 2>&1 || { tail -20 $(V3_LOGS)/12_last_edit.log; exit 1; }; \
+	$(call v3_last_fix,12_last_a,$(V3_PNR_DIR)/11_round5,--unfixed $(V3_PNR_DIR)/12_last_a_unfixed.txt)
+	if [ -s $(V3_PNR_DIR)/12_last_a_unfixed.txt ]; then \
+	  $(V3_TREE_ENV) DESIGN_DB=$(V3_PNR_DIR)/12_last_a.odb DISPLACED= RETRY=$(V3_PNR_DIR)/12_last_a_unfixed.txt \
+	    STAGE=12_last_b $(PNR) layout21/reroute.tcl > $(V3_LOGS)/12_last_b.log 2>&1 || { tail -40 $(V3_LOGS)/12_last_b.log; exit 1; }; \
+	  grep -E '^(reroute|antenna round)' $(V3_LOGS)/12_last_b.log; \
 	else \
-	  echo "EM: no element listed" > $(V3_LOGS)/12_last_edit.log; : > $(V3_PNR_DIR)/12_last_plan.txt; \
-	  cp $(V3_PNR_DIR)/12_antenna.def $(V3_PNR_DIR)/12_last_edit.def; \
+	  cp $(V3_PNR_DIR)/12_last_a.odb $(V3_PNR_DIR)/12_last_b.odb; cp $(V3_PNR_DIR)/12_last_a.def $(V3_PNR_DIR)/12_last_b.def; \
 	fi
-	grep -E '^EM: ([0-9]+ (elements|nets)|no element)' $(V3_LOGS)/12_last_edit.log
-	$(call v3r_session,em/apply_fix.tcl,12_last_cuts,$(V3_PNR_DIR)/12_antenna.odb,FIX_PLAN=$(V3_PNR_DIR)/12_last_plan.txt \
-	  DB_OUT=$(V3_PNR_DIR)/12_last_cuts.odb DEF_OUT=$(V3_PNR_DIR)/12_last_cuts.def)
-	$(call v3r_session,em/load_def.tcl,12_last_check,,VIEW_DIR=$(V3_PNR_DIR)/views DEF_IN=$(V3_PNR_DIR)/12_last_edit.def \
-	  DB_OUT=$(V3_PNR_DIR)/12_last_check.odb DEF_OUT=$(V3_PNR_DIR)/12_last_check.def)
-	cmp $(V3_PNR_DIR)/12_last_cuts.def $(V3_PNR_DIR)/12_last_check.def
+	$(call v3_last_fix,12_last_cuts,$(V3_PNR_DIR)/12_last_b,)
+	! grep -E '^EM: NOT FIXED' $(V3_LOGS)/12_last_cuts_edit.log
 	$(V3_DRIVER_CUTS) --def $(V3_PNR_DIR)/12_last_cuts.def --report $(V3_PNR_DIR)/12_last_cuts.txt | tail -2
 	touch $@
 
@@ -519,14 +539,22 @@ $(V3_HANDOFF_STAMP): $(V3_FINAL_STAMP) $(V3_GDS_STAMP) | $(LIB_STAMP)
 v3-handoff: $(V3_HANDOFF_STAMP)
 handoff: $(V3_HANDOFF_STAMP)
 
-# Our own checks on the release 2.1 layout, with release 1.1's RTL and
-# tests and release 2.0's scan chains
+# Our own checks on the release 3.0 layout, with the grade's RTL, release
+# 1.1's tests and the grade's own scan chains, the EM charge at 100 MHz,
+# and the SRAM address and mask pins against the macro's own 40 ps at the
+# typical corner on sign-off's typical parasitics
 v3-own-checks: $(V3_SRC_STAMP)
+	status=0; \
 	$(MAKE) --no-print-directory own-checks OWN_DIR=$(V3_DIR)/own_checks OWN_LAYOUT=$(V3_PNR_DIR) \
 	    OWN_CHAINS=$(V3_PNR_DIR)/scan_chains.txt OWN_TESTS=$(V3_SRC)/tests RTL="$(V3_RTL)" \
-	    OWN_SIGNOFF=$(BUILD)/signoff/coreg_100 OWN_EM_LAYOUT=coreg_100
+	    OWN_SIGNOFF=$(BUILD)/signoff/coreg_100 OWN_EM_LAYOUT=coreg_100 OWN_EM_PERIOD=10.0 || status=1; \
+	$(V3_ENV) LIB_DIR=$(BUILD)/lib DESIGN_DB=$(V3_FINAL_DIR)/coreg.odb SDC_FILE=$(V3_FINAL_DIR)/views.sdc \
+	    SLEW_SPEF=$(BUILD)/signoff/coreg_100/parasitics/tt_025C_1v80.spef SLEW_REPORT=$(V3_DIR)/own_checks/sram_pin_slew.txt \
+	    $(PNR) scripts/sram_pin_slew.tcl > $(V3_DIR)/own_checks/sram_pin_slew.log 2>&1 || status=1; \
+	grep '^SRAM pin slew' $(V3_DIR)/own_checks/sram_pin_slew.log || { tail -5 $(V3_DIR)/own_checks/sram_pin_slew.log; status=1; }; \
+	exit $$status
 
-# Proof of the release 2.1 routed netlist against the patched RTL
+# Proof of the grade's routed netlist against its RTL
 V3_EQUIV_DIR := $(V3_DIR)/equiv
 
 v3-equiv: $(V3_FINAL_STAMP) $(V3_SYNTH_STAMP)
@@ -556,3 +584,24 @@ v3-images: $(V3_FINAL_STAMP)
 	python3 scripts/congestion_map.py --guides $(V3_PNR_DIR)/reports/route.guide --def $(V3_FINAL_DIR)/coreg.def \
 	  --png $(V3_IMAGE_DIR)/congestion_3.0.png --report $(V3_IMAGE_DIR)/congestion_3.0.txt
 v3-last-cuts: $(V3_LAST_STAMP)
+
+# Early sign-off of the grade's placement, and the proof of its placed
+# netlist against the grade's RTL, for CI. The scan flip-flops and chains
+# are inert with scan_en and scan_mode held at 0, and scan_out, which the
+# RTL ties low, is left out on both sides.
+.PHONY: v3-early v3-equiv-place
+v3-early: $(V3_PLACE_STAMP)
+	signoff run signoff/coreg_100.toml --early $(V3_PNR_DIR)/7_place.def --out $(V3_DIR)/signoff_early -j $(SIGNOFF_JOBS)
+
+v3-equiv-place: $(V3_PLACE_STAMP)
+	rm -rf $(V3_DIR)/equiv_place
+	cd $(V3_SRC) && $(subst tools/,$(CURDIR)/tools/,$(EQUIV)) netlist=$(abspath $(V3_PNR_DIR)/7_place.v) \
+	    stages=$(abspath $(V3_SYNTH_DIR)/stages) lib=$(abspath $(BUILD)/lib) out=$(abspath $(V3_DIR)/equiv_place) \
+	    hold=scan_en,scan_mode drop=scan_out
+
+# Routed timing by unit, on sign-off's slow parasitics of the release run
+.PHONY: v3-unit-report
+v3-unit-report:
+	$(call v3_session,layout3/unit_slack.tcl,unit_slack_routed,$(V3_FINAL_DIR)/coreg.odb,CORNERS=slow \
+	  UNIT_SPEF=$(abspath $(BUILD)/signoff/coreg_100/parasitics/ss_100C_1v60.spef) REPORT_OUT=$(abspath $(V3_DIR)/routed_timing.txt))
+	sed -n 1,30p $(V3_DIR)/routed_timing.txt

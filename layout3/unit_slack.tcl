@@ -1,17 +1,26 @@
 # Placed timing by unit
 #
 # Reads a placed database with the stage's SDC at the slow corner (OCV and
-# setup uncertainty as the SDC gives them, ideal clocks before the tree)
-# and writes REPORT_OUT: for each unit, the worst setup slack of its
+# setup uncertainty as the SDC gives them, ideal clocks before the tree),
+# or a routed one with propagated clocks and the slow parasitics that
+# UNIT_SPEF names, and writes REPORT_OUT: for each unit, the worst setup slack of its
 # endpoints, the number that fail and their total negative slack, the
 # unit that starts its worst path; then the ten worst paths with their
 # cells. An endpoint belongs to the unit whose instance name it starts
 # with (u_*), or to "ports" for an output port, or to "top".
 
+set routed [expr {[info exists ::env(UNIT_SPEF)] && $::env(UNIT_SPEF) ne ""}]
+if {$routed} {
+  set clock_tree_built 1
+}
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 
 set report_out $::env(REPORT_OUT)
-estimate_parasitics -placement
+if {$routed} {
+  read_spef -corner slow $::env(UNIT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 proc unit_of {name} {
   if {[regexp {^(u_[A-Za-z0-9]+(_[A-Za-z0-9]+)*?)[./]} $name -> unit]} {

@@ -13,6 +13,7 @@ OWN_SRAM_MODEL := tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 OWN_THREADS ?= 4
 OWN_SIGNOFF ?= $(BUILD)/signoff/coreg
 OWN_EM_LAYOUT ?= coreg
+OWN_EM_PERIOD ?= 12.0
 OWN_RUN = SIM="$(SIM_RUN)" bash scripts/own_check.sh $(OWN_DIR)/results
 
 OWN_CHECKS := scan_shift reset_x hold_share cell_list latency floorplan em
@@ -82,7 +83,7 @@ own-check-em:
 	        --liberty $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	        --def $(OWN_DEF) --signoff $(OWN_SIGNOFF) --nets $(OWN_DIR)/em/nets.tsv --pins $(OWN_DIR)/em/pins.tsv \
 	        --spef $(OWN_SIGNOFF)/parasitics/ff_n40C_1v95.spef --spef $(OWN_SIGNOFF)/parasitics/ss_100C_1v60.spef \
-	        --supply VDD --supply VSS $(if $(wildcard signoff/pending),--pending signoff/pending) --layout $(OWN_EM_LAYOUT) \
+	        --supply VDD --supply VSS $(if $(wildcard signoff/pending),--pending signoff/pending) --layout $(OWN_EM_LAYOUT) --period-ns $(OWN_EM_PERIOD) \
 	        --report $(OWN_DIR)/em/report.txt --detail $(OWN_DIR)/em/detail.tsv'
 
 # Each check against good and bad inputs: small stand-ins here, the
