@@ -496,10 +496,6 @@ v3-route: $(V3_ROUTE_STAMP)
 v3-final: $(V3_FINAL_STAMP) $(V3_GDS_STAMP)
 v3-gate: $(V3_GATE_STAMP)
 
-# Early sign-off of the 2.1 tree on 2.0's placement, for CI
-v3-early: $(V3_CTS_STAMP)
-	signoff run signoff/coreg_100.toml --early $(V3_PNR_DIR)/8_cts.def --out $(V3_DIR)/signoff_early -j $(SIGNOFF_JOBS)
-
 # Hand-off views of release 2.1
 V3_HANDOFF_DIR := $(BUILD)/handoff_3.0
 V3_HANDOFF_LOGS := $(BUILD)/handoff_3.0_logs
