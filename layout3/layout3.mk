@@ -601,3 +601,14 @@ v3-unit-report:
 	$(call v3_session,layout3/unit_slack.tcl,unit_slack_routed,$(V3_FINAL_DIR)/coreg.odb,CORNERS=slow \
 	  UNIT_SPEF=$(abspath $(BUILD)/signoff/coreg_100/parasitics/ss_100C_1v60.spef) REPORT_OUT=$(abspath $(V3_DIR)/routed_timing.txt))
 	sed -n 1,30p $(V3_DIR)/routed_timing.txt
+
+# The SRAM pin slew check, seen to fail with its limit lowered to 30 ps
+.PHONY: v3-slew-probe
+v3-slew-probe: $(V3_FINAL_STAMP)
+	@mkdir -p $(V3_DIR)/probe
+	if $(V3_ENV) LIB_DIR=$(BUILD)/lib DESIGN_DB=$(V3_FINAL_DIR)/coreg.odb SDC_FILE=$(V3_FINAL_DIR)/views.sdc \
+	    SLEW_SPEF=$(BUILD)/signoff/coreg_100/parasitics/tt_025C_1v80.spef SLEW_REPORT=$(V3_DIR)/probe/sram_pin_slew.txt \
+	    SLEW_LIMIT=0.030 $(PNR) scripts/sram_pin_slew.tcl > $(V3_DIR)/probe/sram_pin_slew.log 2>&1; then \
+	  echo "FAIL: the SRAM pin slew check passed with a 30 ps limit"; exit 1; \
+	fi
+	grep '^SRAM pin slew' $(V3_DIR)/probe/sram_pin_slew.log

@@ -66,7 +66,7 @@ foreach path $paths {
 }
 
 set out [open $report_out w]
-puts $out "Placed timing by unit, slow corner, SDC [file tail $sdc_file], database [file tail $design_db]"
+puts $out "[expr {$routed ? "Routed" : "Placed"}] timing by unit, slow corner, SDC [file tail $sdc_file], database [file tail $design_db]"
 puts $out [format "%-18s %9s %8s %10s %9s  %-14s %s" unit "worst ns" failing "TNS ns" endpoints "worst from" "worst endpoint"]
 foreach entry [lsort -real -index 1 [lmap {unit value} $units {list $unit [lindex $value 0]}]] {
   set unit [lindex $entry 0]

@@ -13,6 +13,20 @@ coreg,setup_slack_ns,0.768199
 coreg,synth_cells,36518
 coreg,timed_endpoints,32324
 coreg,wire_length_um,2.73876e+06
+coreg_100,bench_line_cycles,272
+coreg_100,cell_area_um2,571178
+coreg_100,core_area_um2,5.13902e+06
+coreg_100,die_area_um2,5.23772e+06
+coreg_100,excepted_endpoints,1550
+coreg_100,exceptions,10
+coreg_100,hold_slack_ns,0.109462
+coreg_100,max_delays_ns,66
+coreg_100,period_ns,10
+coreg_100,power_mw,124.484
+coreg_100,setup_slack_ns,0.294158
+coreg_100,synth_cells,39092
+coreg_100,timed_endpoints,32789
+coreg_100,wire_length_um,2.91586e+06
 coreg_cuts,bench_line_cycles,272
 coreg_cuts,cell_area_um2,562580
 coreg_cuts,core_area_um2,5.13902e+06
