@@ -514,48 +514,52 @@ Item Failing case                                             Severity Fix      
 ==== ======================================================== ======== ============================================================ ============================== ==========
 G1   The port budgets do not say which edge they count from.  high     The constraints take the reference from sign-off's SDC       sign-off slack and clocks      fixed
      Counted from the clock pin with a 4.0 ns tree, m_axis             helper, the mean clock arrival at the port registers, set    (port_skew) at ss, tt and ff
-     outputs keep -0.385 ns before any logic; a fixed                  again for each corner in the session that reads the SDC.
-     reference from ss would break hold at ff                          The specification says so
+     outputs keep -0.385 ns before any logic; a fixed                  again for each corner in the session that reads the SDC. The
+     reference from ss would break hold at ff                          specification says so
 G2   The drop-in for release 1.3 is claimed but not shown:    medium   The pins, their order and the outline come from release      sign-off frozen (ports, pins,  fixed
-     pins, insertion delay against 1.3's, and what of 1.2              1.3's routed DEF and sign-off's frozen check holds them.     pin_order, outline)
-     and 1.3 the grade keeps                                           Releases 1.2 and 1.3 changed metal only, so 1.3's logic is
+     pins, insertion delay against 1.3's, and what of 1.2 and          1.3's routed DEF and sign-off's frozen check holds them.     pin_order, outline)
+     1.3 the grade keeps                                               Releases 1.2 and 1.3 changed metal only, so 1.3's logic is
                                                                        1.1's. "coreg: integration notes", Release 3.0, gives the
                                                                        insertion delay per corner against 1.3's
 G3   No bound on the skew of port registers against the       medium   Sign-off's port skew check bounds it (0.5 ns in func). The   sign-off clocks (port_skew)    fixed
      reference; OCV is right only at the mean                          north row's port 1 registers, which first hung on chains of
                                                                        their own, read 1.53 ns there (run r33) and now have trees
-                                                                       balanced to the main tree's mean
-G4   m_axis_tready crosses 1.7 mm to the ingest with 3.56 ns; high     Routed timing decides. Registering the pop in u_output was   sign-off slack, routed unit    fixed
-     the change removes logic but keeps the wire                       not needed: the cone has the margin given in the routed      report (run r35)
-                                                                       unit report, and the ingest's worst path is not among the
-                                                                       release's worst
-G5   The phase calculators' next stage gains a 4-operand sum  medium   Routed timing decides, as for G4                             sign-off slack, routed unit    fixed
-     and a 35-bit add with no slack given                                                                                           report (run r35)
+                                                                       balanced to the main tree's mean (0.257 ns, run r35)
+G4   m_axis_tready crosses 1.7 mm to the ingest with 3.56 ns; high     Routed timing decided, and the pop was not registered. The   sign-off slack, routed unit    met; thin
+     the change removes logic but keeps the wire                       cone is the release's worst setup path, +0.294 ns at ss by   report (run r35)               margin
+                                                                       sign-off (m_axis_tready to u_ingest.idle, run r35), and
+                                                                       s_axis_tvalid's cone follows at about +0.39 ns in the routed
+                                                                       unit report
+G5   The phase calculators' next stage gains a 4-operand sum  medium   Routed timing decided: the phase generator's worst endpoint  routed unit report (run r35)   fixed
+     and a 35-bit add with no slack given                              is +0.475 ns (a byte part of the product, run r35), so its
+                                                                       later stages have more
 G6   "Function unchanged" has no stated proof; new registers  medium   The ingest keeps every register and is proved equal to       tests/grade_equiv.sh; locked   fixed; the
-     cannot be matched; X on tvalid in reset; rare branches            release 1.1's register by register. The phase calculator is  bench (12 runs); sign-off     calculator
-     leave mutants                                                     compared cycle by cycle over 300,000 operand pairs, since a  rtl, equiv, mutants; own      is compared,
-                                                                       proof of its multipliers did not end. Both checks fail on a  reset_x check                  not proved
-                                                                       copy with one operator changed. Sign-off's mutants check
-                                                                       found no survivor, and the reset X check passes on the
+     cannot be matched; X on tvalid in reset; rare branches            release 1.1's register by register. The phase calculator is  bench (12 runs); sign-off rtl, calculator
+     leave mutants                                                     compared cycle by cycle over 300,000 operand pairs, since a  equiv, mutants; own reset_x    is
+                                                                       proof of its multipliers did not end. Both checks fail on a  check                          compared,
+                                                                       copy with one operator changed. Sign-off's mutants check                                    not proved
+                                                                       caught every mutant, and the reset X check passes on the
                                                                        routed netlist
 G7   Cross-clock setup is not in the cycle table (7.48 ns     medium   The constraints add 0.2 ns between the clocks, and sign-off  sign-off slack                 fixed
-     left), and s_axil ports must be caught on cfg_clk                 times every path between them at ss. The AXI4-Lite ports
-                                                                       are constrained on cfg_clk
-G8   Hold at ff is not worked: inputs at 0 ns minimum delay,  high     Sign-off's hold check at ff in both modes and the own hold   sign-off slack (hold, func     fixed
-     paths between the clocks, scan shift, SRAM inputs                 share check decide. Scan keeps its lockup latch between the  and shift), own hold_share
-                                                                       trees, and the own scan shift check runs all eight chains    and scan_shift checks
-                                                                       on the routed netlist
+     left), and s_axil ports must be caught on cfg_clk                 times every path between them at ss. The AXI4-Lite ports are
+                                                                       constrained on cfg_clk
+G8   Hold at ff is not worked: inputs at 0 ns minimum delay,  high     Sign-off's hold check at ff in both modes (+0.109 ns, run    sign-off slack (hold, func and fixed
+     paths between the clocks, scan shift, SRAM inputs                 r35) and the own hold share check (2.56%) decide. Scan keeps shift), own hold_share and
+                                                                       its lockup latch between the trees, and the own scan shift   scan_shift checks
+                                                                       check runs all eight chains on the routed netlist
 G9   The SRAM half cycle has no duty-cycle term and rests on  low      Left as an estimate, as every SRAM figure. The path keeps    sign-off slack (estimate)      open
      a typical view                                                    more than 1 ns at placement
 G10  The inverter pair's 7 ps margin at the pin is unproven,  medium   The own check holds every address and mask pin to 40 ps at   own sram_pin_slew check on     fixed; no
      and the 4/3 scaling assumes a linear ramp                         tt on sign-off's typical parasitics, in the macro's own      sign-off's tt parasitics       SPICE run
-                                                                       thresholds. No SPICE run was made
-G11  Utilization after the larger netlist is not stated       medium   The floorplan reports 48.2% expected at the start, and the   floorplan stage, own           fixed
-                                                                       own floorplan check holds 46% to 52% on the routed block     floorplan check
-G12  IR drop, EM and clock power at 100 MHz are not           medium   Sign-off's IR check uses 9.6 mW macros, the cut budget and   sign-off ir and power; EM      fixed
-     estimated; signal toggle rates are not given                      the EM gate charge core_clk at 2.0e8 transitions a second,   gate at 100 MHz
+                                                                       thresholds (worst 33.6 ps, run r35). No SPICE run was made
+G11  Utilization after the larger netlist is not stated       medium   The floorplan reports 48.2% expected at the start, and the   floorplan stage, own floorplan fixed
+                                                                       own floorplan check holds 46% to 52% on the routed block     check
+                                                                       (50.9%)
+G12  IR drop, EM and clock power at 100 MHz are not           medium   Sign-off's IR check uses 9.6 mW macros, the cut budget and   sign-off ir and power; EM gate fixed
+     estimated; signal toggle rates are not given                      the EM gate charge core_clk at 2.0e8 transitions a second,   at 100 MHz
                                                                        and signal nets take sign-off's workload activity
-G13  The forward-difference accumulator's slack is not given  medium   Routed timing decides, as for G4                             routed unit report (run r35)   fixed
+G13  The forward-difference accumulator's slack is not given  medium   Routed timing decided: the accumulators are in the phase     routed unit report (run r35)   fixed
+                                                                       generator, whose worst endpoint is +0.475 ns (run r35)
 G14  scan_en and scan_mode are said to be untimed in func,    low      Both are held at 0 by case analysis in func, and the scan    sign-off constrained           fixed
      while the limits give scan_* a budget                             inputs are timed at 40% of the period
 ==== ======================================================== ======== ============================================================ ============================== ==========

@@ -574,6 +574,92 @@ now drives up to three times the load, on cuts planned for it; the
 elements that read over 90% on the first layout got a second cut or a
 wider piece (``layout21/em_fix.tsv``).
 
+Release 3.0
+===========
+
+Release 3.0 is the engine's 100 MHz grade: a new netlist and layout of the
+same function at core_clk 10.0 ns and cfg_clk 20.0 ns, from one source as
+before ("coreg: azimuth coregistration engine", 100 MHz grade). The ports,
+their behaviour, the register map and the scan ports are release 1.1's.
+``make handoff`` writes the release 3.0 views into ``build/handoff_3.0``
+with the same files and manifest as the other releases. The timing views
+and the hand-off SDC are timed at 10 ns.
+
+The abstract is release 1.3's. The die, the ports, their pin shapes and
+their order are taken from release 1.3's routed DEF, and sign-off's frozen
+check holds them (run r35), so the grade drops into the chip's floorplan
+in release 1.3's place. Only the pins' antenna figures and the
+obstructions follow the new wiring.
+
+Port budgets at 100 MHz
+-----------------------
+
+The budgets keep their shares of the period and count, as before, from
+the registers' mean clock arrival at each corner. The chip must deliver
+and take the signals within these times:
+
+============== ============== ========================= =========================
+Ports          Clock          Input arrives by          Output is taken after
+============== ============== ========================= =========================
+s_axis_*       core_clk       4.0 ns (4.8 at 83.3 MHz)  4.0 ns (4.8)
+m_axis_*       core_clk       5.0 ns (6.0)              5.0 ns (6.0), into 20 fF
+s_axil_*       cfg_clk        9.0 ns (10.8)             9.0 ns (10.8)
+scan_* (func)  core_clk       4.0 ns                    4.0 ns
+============== ============== ========================= =========================
+
+The worst setup path of the block is m_axis_tready's, across the die to
+the ingest, at +0.294 ns at ss (run r35). The reference registers and the
+insertion delay follow:
+
+======================= ============ ============ ============
+Mean arrival            ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+======================= ============ ============ ============
+core_clk, release 1.3   3.48 ns      1.92 ns      1.29 ns
+core_clk, release 2.1   3.92 ns      2.15 ns      1.44 ns
+core_clk, release 3.0   4.08 ns      2.24 ns      1.49 ns
+cfg_clk, release 3.0    4.07 ns      2.23 ns      1.49 ns
+======================= ============ ============ ============
+
+A chip balanced for release 1.3's views needs about 0.60 ns more
+insertion delay on its side of the ports at the slow corner and 0.20 ns
+at the fast one. cfg_clk arrives 8 ps before core_clk at the slow corner
+and 5 ps at the fast one. The grade's own aim of 4.0 ns at ss is missed
+by 80 ps and listed in ``signoff/pending``.
+
+What changed in the timing views
+--------------------------------
+
+Read by ``scripts/view_arcs.py`` from the hand-off views of run r35's
+layout, at a sharp clock edge and the m_axis ports' 20 fF (releases 1.3
+and 2.1 as run r28 rebuilt them):
+
+=================================== ============ ============ ============
+Arc                                 Release 1.3  Release 2.1  Release 3.0
+=================================== ============ ============ ============
+clock to m_axis_tvalid, ss          5.16 ns      5.62 ns      5.72 ns
+clock to m_axis_tvalid, tt          2.78 ns      3.01 ns      3.07 ns
+clock to m_axis_tvalid, ff          1.85 ns      1.99 ns      2.02 ns
+s_axis_tvalid setup, ss             2.17 ns      2.42 ns      1.20 ns
+s_axis_tvalid hold, ff              0.77 ns      0.72 ns      0.81 ns
+=================================== ============ ============ ============
+
+s_axis_tvalid's setup time fell by 1.2 ns, because the ingest now only
+selects on it at the end of its cone. The views' other arcs move with the
+insertion delay.
+
+Power, latency and electromigration
+-----------------------------------
+
+In sign-off's workload at the typical corner the block draws 124.5 mW at
+100 MHz, 87.0 mW of it in the SRAMs and 8.85 mW in the clock tree
+(release 2.1: 103.9, 72.5 and 7.4 mW at 83.3 MHz). The IR-drop check,
+with 9.6 mW for each macro, reads 0.046% (run r35). The latency from the
+line-buffer read to m_axis is 11 cycles, as in every release, and a
+line takes 272 cycles, so the interferogram block keeps its fixed delay.
+No wire or via is over its 100 C limit at the grade's clock, the worst is
+at 88.9%, and every one of the 818 tree drivers has its planned cuts
+(806 at three, 12 at two).
+
 Latency and throughput
 ======================
 

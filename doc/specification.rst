@@ -1622,6 +1622,37 @@ Total              36,168       39,099       +2,931
 The small changes either way are synthesis's spread, since a change in
 one module moves the count of every unit (run r09).
 
+Clock tree of the grade
+-----------------------
+
+The tree is built by release 2.1's method on the grade's placement, with
+the cut budget at 100 MHz. A tree driver may then carry 16% less load
+than at 83.3 MHz (a clkbuf_16 82.7 fF of estimate against 95.9), and the
+first tree (run r32) came out at a mean arrival of 4.29 ns at the slow
+corner. The tree balances every register to the farthest, and the
+farthest are the north row's port 1 registers, which stand beside their
+pins at the top edge, 3.4 mm of Manhattan distance from the clock port
+where 99% of the registers lie within 2.6 mm. So those 104 registers are
+taken off while the main tree is built. Each north macro's registers then
+get a tree of their own, built on a net that a clkbuf_4 beside their
+clock gate drives from the gate's output, and a chain of clkbuf_8 at that
+net's root delays it until their mean arrival meets the main tree's. The
+tree stage reads 3.95 ns, and the routed block 4.08 ns (run r35).
+
+An SRAM clock pin taps the net ahead of the nearest leaf of its
+wrapper's clock domain that keeps its planned load with one more input.
+Where that leaf is over 150 um away, the tap is a drive-8 cell beside the
+leaf that drives the long wire itself.
+
+The router's last passes can take a tree driver's net up as a neighbour
+of a net that gave way and lay it with single cuts again. A fifth cut
+round follows the antenna stage, and a last stage lays each driver's
+planned cut count where no other net must give way, routing a driver
+with no room again behind a blockage on its old first via. All 818 tree
+drivers end at their plan. Release 2.1's trim of cfg_clk's root chain is
+not used, since the grade's tree stage leaves cfg_clk later than
+core_clk already.
+
 Aims of the grade
 -----------------
 

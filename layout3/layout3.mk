@@ -612,3 +612,15 @@ v3-slew-probe: $(V3_FINAL_STAMP)
 	  echo "FAIL: the SRAM pin slew check passed with a 30 ps limit"; exit 1; \
 	fi
 	grep '^SRAM pin slew' $(V3_DIR)/probe/sram_pin_slew.log
+
+# The calibration of the tree's estimate taken on release 3.0's own tree and
+# routed gate, to compare with release 2.1's table that planned it
+.PHONY: v3-calibration-check
+v3-calibration-check: $(V3_CTS_STAMP) $(V3_GATE_STAMP)
+	@mkdir -p $(V3_DIR)/calibration
+	$(V3_TREE_ENV) DESIGN_DB=$(V3_PNR_DIR)/8_cts.odb PNR_DIR=$(V3_DIR)/calibration TREE_NETS=$(V3_DIR)/calibration/tree_nets.tsv \
+	  $(PNR) layout21/tree_nets.tcl > $(V3_DIR)/calibration/tree_nets.log 2>&1 || { tail -20 $(V3_DIR)/calibration/tree_nets.log; exit 1; }
+	python3 layout21/calibrate.py --tree $(V3_DIR)/calibration/tree_nets.tsv --nets $(V3_GATE_DIR)/nets.tsv \
+	  --spef $(V3_GATE_DIR)/signoff/parasitics/ff_n40C_1v95.spef --spef $(V3_GATE_DIR)/signoff/parasitics/ss_100C_1v60.spef \
+	  --out $(V3_DIR)/calibration/calibration.tsv
+	cat $(V3_DIR)/calibration/calibration.tsv

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 r33: north registers on chains of their own, first sign-off
-==========================================================
+===========================================================
 
 What was run
 ============

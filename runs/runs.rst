@@ -103,6 +103,28 @@ r27-signoff-memory           make signoff, 3  +0.410   0        +0.099  --      
 r28-release-2.1              make signoff: 6  +0.410   0        +0.099  --                   deck 0          576,422
                              of 6 SIGNOFF
                              PASS, 93 min
+r29-trial-10ns               placement        -0.010   -0.010   +0.012  --                   --              588,645
+                             (release 1.1's                                                                  (placed)
+                             RTL at 10 ns)
+r30-grade-placement          placement        -0.096   -0.203   --      --                   --              not recorded
+r31-grade-placement          placement (RTL   -0.007   -0.007   -0.003  --                   --              not recorded
+                             frozen)
+r32-grade-first-layout       tree, routing,   +0.272   0        +0.100  not recorded         router 0        not recorded
+                             cut rounds;      (tree
+                             stopped at a     stage)
+                             driver's cuts
+r33-grade-north-chains       sign-off FAIL    +0.393   0        +0.110  not recorded         deck 0          570,150
+                             (clocks,
+                             electrical,
+                             record)
+r34-grade-north-trees        sign-off FAIL    +0.294   0        +0.109  1,092 by 1,129       deck 0          571,178
+                             (record only);
+                             EM gate 94.7%
+r35-release-3.0              SIGNOFF PASS     +0.294   0        +0.109  1,092 by 1,129, 558  router 0;       571,178
+                             (release 3.0                               by 611 after repair  deck 0
+                             config,                                    (all with free
+                             --record); EM                              tracks)
+                             gate 88.9%
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
