@@ -125,6 +125,9 @@ r35-release-3.0              SIGNOFF PASS     +0.294   0        +0.109  1,092 by
                              config,                                    (all with free
                              --record); EM                              tracks)
                              gate 88.9%
+r36-release-3.0              --release PASS   +0.294   0        +0.109  --                   deck 0          571,178
+                             (release 3.0
+                             config)
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
