@@ -563,3 +563,7 @@ G13  The forward-difference accumulator's slack is not given  medium   Routed ti
 G14  scan_en and scan_mode are said to be untimed in func,    low      Both are held at 0 by case analysis in func, and the scan    sign-off constrained           fixed
      while the limits give scan_* a budget                             inputs are timed at 40% of the period
 ==== ======================================================== ======== ============================================================ ============================== ==========
+Row T2 of the review of the six-tap change stays open for releases 1.0 to
+2.1 (release 2.1 by the grade's own check: 85 of 154 pins over 40 ps,
+run r37). In release 3.0 the inverter pairs bring every pin under it
+(worst 33.6 ps, run r35).

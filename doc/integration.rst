@@ -588,8 +588,10 @@ and the hand-off SDC are timed at 10 ns.
 The abstract is release 1.3's. The die, the ports, their pin shapes and
 their order are taken from release 1.3's routed DEF, and sign-off's frozen
 check holds them (run r35), so the grade drops into the chip's floorplan
-in release 1.3's place. Only the pins' antenna figures and the
-obstructions follow the new wiring.
+in release 1.3's place. In the hand-off folders of run r37, release 3.0's
+``coreg.lef`` has release 1.3's outline, and every one of its 210 pins
+has the same layers, shapes and places. Only the pins' antenna figures
+and the obstructions follow the new wiring.
 
 Port budgets at 100 MHz
 -----------------------

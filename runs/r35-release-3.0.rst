@@ -147,11 +147,11 @@ SRAM leaf 1.585 at p95, against release 2.1's 1.639, 1.492, 1.322 and
 1.082), would raise the tree builder's load limits by 3.4% at most, since
 the largest ratio sets them, so a tree planned on it was not tried.
 
-SRAM address and mask pins against release 2.1 were not measured the same
-way in this run: the check reads sign-off's typical parasitics, and no
-release 2.1 sign-off ran in this build. On its own extraction at nominal
-RC it read release 2.1's worst pin at 38.9 ps, where the design review's
-row T2 has 43.6 ps from release 1.0's sign-off.
+SRAM address and mask pins against release 2.1: the same check on release
+2.1's layout and sign-off's typical parasitics of run r37 read 85 of the
+154 pins over 40 ps (worst 45.1 ps at u_lb0's addr1[8]) and exited 1, as
+the design review's row T2 had it for release 1.0 (90 of 154, 43.6 ps).
+Release 3.0 has none over.
 
 What was not run
 ================

@@ -128,6 +128,9 @@ r35-release-3.0              SIGNOFF PASS     +0.294   0        +0.109  1,092 by
 r36-release-3.0              --release PASS   +0.294   0        +0.109  --                   deck 0          571,178
                              (release 3.0
                              config)
+r37-release-3.0-signoff      make signoff: 7  +0.294   0        +0.109  --                   deck 0          571,178
+                             of 7 SIGNOFF
+                             PASS, 111 min
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
