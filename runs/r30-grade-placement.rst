@@ -11,8 +11,8 @@ of s_axis_tvalid and lets the port select, and the phase calculators cut
 the low half of the product by bytes of Q. Synthesis at 10 ns and layout
 to detailed placement as in r29 (buf_6 SRAM pin drivers), in
 ``build/v3``; the locked bench passed on the RTL at 10 ns. The build's
-tree was replaced by r31's, so the figures below are those the session
-read off its report.
+tree was replaced by r31's, so the figures below were read off its
+report while it stood.
 
 Synthesis gave 39,209 cells with 6,529 registers and estimated the clock
 met with 0.03 ns to spare.

@@ -12,7 +12,7 @@ square's cross term and the product's low half by bytes. Synthesis at
 buf_6 SRAM pin drivers, in ``build/v3``. The locked bench passed on this
 RTL at 10 ns (12 runs), and the ingest was later proved equal to release
 1.1's register by register (``tests/grade_equiv.sh``). The figures are
-those the session read off the report before the build moved on.
+read off the report before the build moved on.
 
 Synthesis gave 39,099 cells with 6,561 registers, 2,385,528 um2 with the
 macros, and estimated the clock met with 0.05 ns to spare.

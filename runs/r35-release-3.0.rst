@@ -23,7 +23,7 @@ Verdicts
              power_mw=124.48 period_ns=10 setup_slack_ns=0.29416 hold_slack_ns=0.10946
     EM gate: PASS: highest use 88.9%, 0 items over their limits, 0 of them listed as open
     driver cuts: 818 drivers, 0 below plan
-    eqcheck: Verdict: EQUIVALENT (exit 0), routed netlist against the grade's RTL, scan_en and scan_mode held at 0
+    make v3-equiv: Verdict: EQUIVALENT (exit 0), routed netlist against the grade's RTL, scan_en and scan_mode held at 0
     SRAM pin slew at tt: 154 pins, 0 over 0.040 ns, worst 0.0336 ns at u_line_buffer.u_lb1.u_sram/addr1[8]
 
 The record check wrote the configuration's 14 figures to
@@ -39,7 +39,7 @@ The record check wrote the configuration's 14 figures to
     floorplan   | 16 passed, 0 failed | pass
     em          | highest use 88.9%, 0 items over their limits, 0 of them listed as open | pass
 
-The em own check failed once in this session with "the check could not
+The em own check failed once in this run with "the check could not
 run" (a supply current file missing), when it ran beside the sign-off
 that writes those files; run again after the sign-off it passed.
 ``make v3-slew-probe`` ran the SRAM pin check with its limit lowered to
