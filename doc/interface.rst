@@ -91,18 +91,26 @@ and WREADY at edge 1 and BVALID at edge 3, and can present its next write
 right after that edge.
 
 An access presented while another one is in service waits until that one
-has been answered. A write waits at most 2 cycles behind a register access
-and 5 cycles behind a table access, so with BREADY high BVALID follows the
-presentation of a write by at most 8 cycles for a register and 11 cycles for
-a table word. While a write response is left waiting with BREADY low, no
-further write is taken, and there is no bound.
+has been answered. With BREADY and RREADY high, its handshake and response
+come at most 3 cycles later than in the table above for each access ahead of
+it that is answered at edge 3, and 6 cycles later for any other. At most two
+accesses are ahead of it: the one in service and one of the other kind that
+goes first. For example, a register read presented at the same edge as a
+table write is taken at edge 7 and answered at edge 9. While a write
+response is left waiting with BREADY low, no further write is taken, and
+there is no bound. Once a held response is taken, a waiting access of its
+kind is taken at the second edge after it, if no other access is in service.
 
 Because one access is served at a time, BVALID and RVALID never rise at the
-same edge. A write and a read presented at the same edge are served write
-first: the write is taken at edge 1 and answered at edge 3, and the read is
-taken at edge 4 and answered at edge 6. Once both responses are waiting,
-each is held on its own channel until it is taken, and the master can take
-them in either order or at the same edge.
+same edge. A write and a read presented at the same edge of an idle port are
+served write first: the write is taken at edge 1 and answered at edge 3, and
+the read is taken at edge 4 and answered at edge 6. Of a write and a read
+that both wait, the write is served first, except right after a write has
+been answered or while its response is held, when the read goes first. A
+read can therefore overtake a write presented before it, and firmware that
+needs a read to see a write waits for the write's response. Once both
+responses are waiting, each is held on its own channel until it is taken,
+and the master can take them in either order or at the same edge.
 
 Registers
 =========
@@ -168,10 +176,15 @@ master to see at edge 3. The value includes every change that STATUS shows
 before that edge, and none that happens at it or later. For example, when
 the second core_clk edge after core_rst_n falls lies between the handshake
 edge and the sampling edge, the read returns 0x8. When it coincides with the
-sampling edge, the read still returns 0x1.
+sampling edge, the read still returns 0x1. A COMMIT, a tile-set write and a
+table access act on IDLE, PENDING and CORE_RESET as a STATUS read samples
+them, at the edge after the handshake.
 
 STICKY bits are set by the events named in the specification and cleared by
-writing 1, by a core reset and by a cfg reset.
+writing 1, by a core reset and by a cfg reset. DERAMP_SAT is set only by
+accepted tile samples, and RERAMP_SAT and CLAMP only by beats that produce
+output. While a cfg reset is in effect the sticky bits stay 0, and events in
+that time are not kept.
 
 Outcomes where requests meet
 ============================
@@ -180,10 +193,12 @@ Outcomes where requests meet
 Case                                          Outcome
 ============================================= ===========================================
 A write and a read presented in the same      The write is performed first, and the read
-cycle, with no write response waiting         returns values after the write (for
+cycle on an idle port                         returns values after the write (for
                                               STICKY, the bits left set). This holds for
                                               any two addresses, for example a COMMIT
                                               write and a STATUS read (PENDING reads 1).
+                                              On a busy port the order is given under
+                                              AXI4-Lite port.
 A write to ID or STATUS                       SLVERR, nothing changes. This holds for
                                               every strobe pattern, WSTRB = 0 included,
                                               and for every address that selects the
@@ -213,9 +228,10 @@ A write of 1 to COMMIT while PENDING is 1     OKAY, no effect (the set stays com
                                               once).
 A table access (read or write) while IDLE is  SLVERR, reads 0, the table is unchanged.
 0, or while CORE_RESET is 1
-A table access outstanding when the core      SLVERR. It is never performed after the
-enters reset                                  reset. A write that reached the macro before
-                                              the reset took hold keeps its new value.
+A table access outstanding when the core      SLVERR, and a read returns 0. It is never
+enters reset                                  performed after the reset. A write that
+                                              reached the macro before the reset took
+                                              hold keeps its new value.
 A table access taken and not yet answered     No response. A read leaves the table
 when a cfg reset asserts                      unchanged. A write that reached the macro
                                               before the reset took hold keeps its new
@@ -227,7 +243,14 @@ in which CORE_RESET reads 0
 A tile start (tuser) while a table access     The tile start waits until the access has
 is in progress                                finished.
 A tile start before its set is committed      s_axis_tready stays low until COMMIT is
-                                              written, then the tile starts. No sample is
+                                              written. The first sample is then accepted
+                                              at the sixth core_clk edge after the COMMIT
+                                              handshake, and not before the first edge
+                                              after the gap. A new burst's first sample
+                                              whose set was committed in time is accepted
+                                              at the first edge after the previous
+                                              burst's last gap, 17 edges after that
+                                              period's beat of bin 255. No sample is
                                               lost.
 A committed tile with a smaller lag than the  L_prev - L_new flush periods with
 previous tile of the burst                    s_axis_tready low, then the tile starts.
@@ -238,8 +261,11 @@ A core reset alone, mid-tile                  Both streams abort. s_axis_tready 
                                               commit must be written again.
 A cfg reset alone, mid-tile                   The registers take their reset values, the
                                               tile in progress completes unchanged, and
-                                              the tables are kept. The next tile waits
-                                              for a new commit.
+                                              the tables are kept. A set that the core
+                                              has copied (PENDING read 0) is kept, and
+                                              its tile starts with it. The next tile
+                                              without a copied set waits for a new
+                                              commit.
 An access presented while cfg_rst_n is low    Waits, and is then taken and served as on
 or just after it rises                        an idle port (Resets gives the edges).
 ============================================= ===========================================
@@ -272,7 +298,9 @@ Edge          Register port
 3 after rise  The outputs are still low. The cycle that ends here is the first
               cycle after the reset.
 4 after rise  An access presented by edge 3 (during the reset, or held valid
-              through it) is taken here, with its ready high.
+              through it) is taken here, with its ready high. If a write and a
+              read both wait, the write is taken at edge 4 and the read after
+              the write is answered (at edge 7 behind a register write).
 6 after rise  The response to a register access taken at edge 4 is valid.
 ============= =================================================================
 
@@ -286,8 +314,8 @@ cfg_rst_n is timed only to reach its synchronizer within one cfg_clk
 period, so it can change close to an edge. If it changes too close before
 edge 1 for the first stage to settle, every event in the table can come one
 edge later. Firmware can still count on a waiting response being gone by
-edge 4 after the fall, and on a waiting access being taken by edge 5 after
-the rise.
+edge 4 after the fall, and on the first waiting access being taken by edge 5
+after the rise.
 
 Table words
 ===========

@@ -130,9 +130,12 @@ period writes (slot g mod 8 at TAPS = 6). During period g the read side
 reads the other seven slots, which hold periods g - 7 to g - 1.
 
 The gap starts after the beat of bin 255 and lasts exactly 16 cycles when the
-input is ready. ``s_axis_tready`` is low in the gap. The accumulators of the
-polynomial evaluators are reseeded at bin 0 of every line, when its first
-sample is accepted, so a longer gap (a stalled input) never changes a result.
+input is ready. ``s_axis_tready`` is low in the gap for every sample of a
+tile. After a tile's last line or a burst's last flush line, a sample without
+``s_axis_tuser`` can be accepted and discarded from the second cycle after
+that beat. The accumulators of the polynomial evaluators are reseeded at bin 0
+of every line, when its first sample is accepted, so a longer gap (a stalled
+input) never changes a result.
 
 Tile start and commit
 ---------------------
@@ -140,9 +143,10 @@ Tile start and commit
 After reset, after the last line of a tile and after a burst's flush, the
 engine expects a tile start. In that state:
 
-* A sample without ``s_axis_tuser`` is accepted and discarded, and the
-  sticky DISCARD bit is set. This is how the engine resynchronizes after a
-  core reset in the middle of a tile.
+* A sample without ``s_axis_tuser`` is accepted, at most every second cycle,
+  and discarded. A discarded sample sets only the sticky DISCARD bit (never
+  FRAMING) and leaves IDLE as it is. This is how the engine resynchronizes
+  after a core reset in the middle of a tile.
 * A sample with ``s_axis_tuser`` is held (``s_axis_tready`` low) until a
   register set is committed. The engine then copies the set into its write
   context and clears the commit bit.
@@ -183,23 +187,23 @@ Lockstep and output credit
 --------------------------
 
 Both sides advance on the same beats, so a stall on either stream stops both.
-A beat that produces an output sample needs a credit: the count of samples in
-flight between the beat and the FIFO plus the samples in the FIFO must stay
-below the FIFO depth of 16. With m_axis_tready high the credit never runs
-out and the engine sustains 256 samples in 272 cycles. When the credit runs
-out, ``s_axis_tready`` goes low and flush beats stop until the output
-drains. Each step down in lag between the tiles of a burst costs one line
-period of 272 cycles, so firmware keeps L constant within a burst where the
-offsets allow it.
+A beat that produces an output sample needs a credit, and is taken only while
+at most 15 samples lie between the beat and m_axis, FIFO included. There are
+therefore never more than 16, the FIFO depth. With m_axis_tready high the
+credit never runs out and the engine sustains 256 samples in 272 cycles. When
+the credit runs out, ``s_axis_tready`` goes low and flush beats stop until the
+output drains. Each step down in lag between the tiles of a burst costs one
+line period of 272 cycles, so firmware keeps L constant within a burst where
+the offsets allow it.
 
 Framing checks
 --------------
 
 The engine counts bins and lines itself. A sample whose ``s_axis_tlast``
 disagrees with bin 255, or a ``s_axis_tuser`` outside a tile start, sets the
-sticky FRAMING bit and is otherwise ignored. On the output, ``m_axis_tlast``
-marks bin 255 of every line and ``m_axis_tuser`` bin 0 of line 0 of every
-output tile.
+sticky FRAMING bit. The flag is otherwise ignored, and the sample is taken at
+the engine's own bin and line. On the output, ``m_axis_tlast`` marks bin 255
+of every line and ``m_axis_tuser`` bin 0 of line 0 of every output tile.
 
 Arithmetic
 ==========
@@ -501,7 +505,9 @@ core alone       Aborts both streams and empties the pipeline, clears the sticky
                  and firmware must commit again.
 cfg alone        Returns the register file to its reset values and clears the
                  sticky bits, the commit handshake and the table bridge. A tile
-                 in progress finishes with the sets that the core has copied.
+                 in progress finishes with the sets that the core has copied. A
+                 set that the core has copied (PENDING read 0) is kept, its tile
+                 starts with it, and the tile after it waits for a new commit.
 both             Both of the above.
 ================ ================================================================
 
