@@ -25,3 +25,6 @@ EQUIV = bash tools/equiv.sh threads=$(EQUIV_THREADS)
 # Settings of the layout tool's own, outside OpenROAD's commands, which
 # layout scripts call by the procedures of this file
 PNR_HOOKS = $(CURDIR)/tools/pnr_hooks.tcl
+
+# Timer settings of the timer's own, for scripts that time special arcs
+TIMER_HOOKS = $(CURDIR)/tools/timer_hooks.tcl
