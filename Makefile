@@ -88,7 +88,11 @@ include layout2/layout2.mk
 # Release 2.1, release 2.0's placement with a shallow clock tree
 include layout21/layout21.mk
 
-# Release 3.0, the 100 MHz grade on release 1.3's abstract
+# Sources of releases 2.2 and 3.1, with the tile-start mend
+include mend/mend.mk
+
+# Release 3.0, the 100 MHz grade on release 1.3's abstract, and releases 2.2
+# and 3.1 by its flow
 include layout3/layout3.mk
 
 # Equivalence of a netlist with the RTL, by default the synthesized one
@@ -175,7 +179,7 @@ signoff-function:
 signoff-early: pnr-place
 	signoff run signoff/coreg.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
-# The whole sign-off of releases 1.0 to 3.0, each followed by the
+# The whole sign-off of releases 1.0 to 3.1, each followed by the
 # project's own checks on its layout. The layouts are built one after the
 # other in the background, each release's stages in turn, and a release's
 # sign-off starts as soon as its layout and views are built and a slot is
@@ -193,7 +197,9 @@ SIGNOFF_RELEASES := coreg:own-checks:pnr-final+pnr-handoff \
                     coreg_cuts:cuts-own-checks:cuts-final+cuts-handoff \
                     coreg_v2:layout2-own-checks:layout2-final+layout2-gate+layout2-handoff \
                     coreg_v21:layout21-own-checks:layout21-final+layout21-gate+layout21-handoff \
-                    coreg_100:v3-own-checks:v3-final+v3-gate+v3-handoff
+                    coreg_100:v3-own-checks:v3-final+v3-gate+v3-handoff \
+                    coreg_v22:v22-own-checks:v22-final+v22-gate+v22-handoff \
+                    coreg_v31:v31-own-checks:v31-final+v31-gate+v31-handoff
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_JOBS_BESIDE_LAYOUT ?= 3
 SIGNOFF_RUN ?= signoff run
@@ -259,6 +265,8 @@ ci:
 	$(call ci_step,release 3.0 synthesis at 10 ns and layout to placement,$(MAKE) --no-print-directory v3-place)
 	$(call ci_step,release 3.0 equivalence of the placed netlist,$(MAKE) --no-print-directory v3-equiv-place)
 	$(call ci_step,release 3.0 early sign-off,$(MAKE) --no-print-directory v3-early)
+	$(call ci_step,tile-start cases on releases 1.1 and 3.0 (must fail) and 2.2 and 3.1 (must pass),$(MAKE) --no-print-directory mend-cases)
+	$(call ci_step,releases 2.2 and 3.1 lock design and bench,$(MAKE) --no-print-directory v22-signoff-function v31-signoff-function)
 
 clean-stamps:
 	rm -f $(BUILD)/*/.stamp-*

@@ -478,7 +478,10 @@ stall do not matter.
   the core toggles an acknowledge bit when it copies the set. The set is
   pending while the two differ.
 * Table access: a request toggle with address and data from cfg_clk, and an
-  acknowledge toggle with read data and an error bit from core_clk.
+  acknowledge toggle with read data and an error bit from core_clk. In the
+  cfg_clk cycle in which the register file takes an access on IDLE, it also
+  holds the core's tile start off, so the two never act on the same IDLE
+  differently.
 * Sticky status: the core keeps the bits as levels, and the register file
   reads them directly. A clear from firmware is a write pulse of one cfg_clk
   cycle (two core_clk cycles), and the core acts on its first core_clk

@@ -8,32 +8,63 @@
 # result is written under $(V3_DIR), so releases 1.0 to 2.1 are untouched.
 #
 # V3_RTL_SET=release11 builds the trial: release 1.1's RTL unchanged, at
-# 10 ns, in $(BUILD)/v3_trial.
+# 10 ns, in $(BUILD)/v3_trial. V3_RTL_SET=v22 and v31 build releases 2.2 and
+# 3.1 from the mended copy of mend/mend.mk, at 12 ns and at 10 ns with the
+# grade's modules.
 
 V3_RTL_SET ?= grade
-V3_DIR := $(BUILD)/$(if $(filter release11,$(V3_RTL_SET)),v3_trial,v3)
+V3_MENDED := $(filter v22 v31,$(V3_RTL_SET))
+V3_DIR := $(BUILD)/$(or $(V3_MENDED),$(if $(filter release11,$(V3_RTL_SET)),v3_trial,v3))
 V3_SRC := $(V3_DIR)/src
-V3_OWN_RTL := $(if $(filter release11,$(V3_RTL_SET)),,$(sort $(wildcard rtl100/*.sv)))
-V3_SDC := constraints/coreg_100_func.sdc
+V3_BASE_SRC := $(if $(V3_MENDED),$(MEND_SRC),$(ECO_SRC))
+V3_BASE_HASH := $(if $(V3_MENDED),$(MEND_SRC_HASH),$(ECO_SRC_HASH))
+V3_BASE_STAMP := $(if $(V3_MENDED),$(MEND_SRC_STAMP),$(ECO_SRC_STAMP))
+V3_OWN_RTL := $(if $(filter grade v31,$(V3_RTL_SET)),$(sort $(wildcard rtl100/*.sv)))
+V3_OWN_PATCHES := $(if $(filter v31,$(V3_RTL_SET)),mend/rtl100.patch)
 V3_SHIFT_SDC := constraints/coreg_shift.sdc
+
+# Clocks, configuration and release name of each set
+ifeq ($(V3_RTL_SET),v22)
+V3_PERIOD := 12.0
+V3_CFG_PERIOD := 24.0
+V3_PERIOD_WORD := $(V3_PERIOD)
+V3_SDC := constraints/coreg_func.sdc
+V3_CONFIG := coreg_v22
+V3_LIMITS := signoff/coreg.limits.toml
+V3_EM_FIX := mend/em_fix_22.tsv
+V3_RELEASE := 2.2
+else
+V3_PERIOD := 10.0
+V3_CFG_PERIOD := 20.0
+V3_PERIOD_WORD :=
+V3_SDC := constraints/coreg_100_func.sdc
+V3_CONFIG := $(if $(filter v31,$(V3_RTL_SET)),coreg_v31,coreg_100)
+V3_LIMITS := signoff/coreg_100.limits.toml
+V3_EM_FIX := $(if $(filter v31,$(V3_RTL_SET)),mend/em_fix_31.tsv,layout3/em_fix.tsv)
+V3_RELEASE := $(if $(filter v31,$(V3_RTL_SET)),3.1,3.0)
+endif
 
 .PHONY: v3-src v3-synth v3-place v3-trial-report v3-last-cuts
 
 # Sources: release 1.1's copy, with the grade's modules in place of its own.
 # design.json of the copy names the copy's files and the grade's clocks.
-V3_SRC_HASH := $(call hash,$(V3_OWN_RTL),$(ECO_SRC_HASH) $(V3_RTL_SET) copy-1)
+V3_SRC_HASH := $(call hash,$(V3_OWN_RTL) $(V3_OWN_PATCHES),$(V3_BASE_HASH) $(V3_RTL_SET) copy-1)
 V3_SRC_STAMP := $(call stamp,$(V3_SRC),$(V3_SRC_HASH),$(V3_SRC)/design.json)
 
 v3-src: $(V3_SRC_STAMP)
 
-$(V3_SRC_STAMP): $(ECO_SRC_STAMP)
+$(V3_SRC_STAMP): $(V3_BASE_STAMP)
 	rm -rf $(V3_SRC)
 	mkdir -p $(V3_SRC)
-	cp -r $(ECO_SRC)/. $(V3_SRC)/
+	cp -r $(V3_BASE_SRC)/. $(V3_SRC)/
 	rm -f $(V3_SRC)/.stamp-*
 	for file in $(V3_OWN_RTL); do \
 	    test -e $(V3_SRC)/rtl/$$(basename $$file) || { echo "$$file replaces no module of release 1.1"; exit 1; }; \
 	    cp $$file $(V3_SRC)/rtl/; \
+	done
+	for patch in $(V3_OWN_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -s -N --no-backup-if-mismatch -d $(V3_SRC) <$$patch || exit 1; \
 	done
 	python3 -c 'import json, sys; \
 	    design = json.load(open(sys.argv[1])); \
@@ -41,9 +72,9 @@ $(V3_SRC_STAMP): $(ECO_SRC_STAMP)
 	    design["files"] = [moved(name) for name in design["files"]]; \
 	    design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]; \
 	    design["model"] = moved(design["model"]); \
-	    periods = {"core_clk": 10.0, "cfg_clk": 20.0}; \
+	    periods = {"core_clk": $(V3_PERIOD), "cfg_clk": $(V3_CFG_PERIOD)}; \
 	    [clock.update(period_ns=periods[clock["port"]], target_ns=periods[clock["port"]]) for clock in design["clocks"]]; \
-	    json.dump(design, open(sys.argv[1], "w"), indent=2)' $(V3_SRC)/design.json $(ECO_SRC) $(V3_SRC)
+	    json.dump(design, open(sys.argv[1], "w"), indent=2)' $(V3_SRC)/design.json $(V3_BASE_SRC) $(V3_SRC)
 	touch $@
 
 # Synthesis of the grade at 10 ns, by the project's script run in the copy
@@ -150,7 +181,7 @@ V3_BENCH_FILES := $(addprefix $(V3_SRC)/,$(BENCH_FILES))
 .PHONY: v3-bench v3-equiv-synth
 v3-bench: $(V3_SRC_STAMP)
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(V3_DIR)/bench RTL="$(V3_RTL)" \
-	    BENCH_FILES="$(V3_BENCH_FILES)" BENCH_DESIGN=$(V3_SRC)/design.json PERIOD_NS=10.0
+	    BENCH_FILES="$(V3_BENCH_FILES)" BENCH_DESIGN=$(V3_SRC)/design.json PERIOD_NS=$(V3_PERIOD)
 
 # Proof of the grade's synthesized netlist against its RTL
 v3-equiv-synth: $(V3_SYNTH_STAMP)
@@ -190,14 +221,14 @@ endef
 
 # Cut budget of the clock cells
 V3_BUDGET_INPUTS := layout21/cut_budget.py layout2/em_budget.py scripts/check_em.py $(V3_TECH_LEF) $(V3_CELL_LEF)
-V3_BUDGET_HASH := $(call hash,$(V3_BUDGET_INPUTS),$(LIB_HASH))
+V3_BUDGET_HASH := $(call hash,$(V3_BUDGET_INPUTS),$(LIB_HASH)$(V3_PERIOD_WORD))
 V3_BUDGET_STAMP := $(call stamp,$(V3_DIR),budget-$(V3_BUDGET_HASH),$(V3_CUT_BUDGET))
 
 $(V3_BUDGET_STAMP): | $(LIB_STAMP)
 	@rm -f $(V3_DIR)/.stamp-budget-*
 	@mkdir -p $(V3_DIR)
 	python3 layout21/cut_budget.py --tech-lef $(V3_TECH_LEF) --cell-lef $(V3_CELL_LEF) \
-	  --liberty $(BUILD)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib --period-ns 10.0 --out $(V3_CUT_BUDGET)
+	  --liberty $(BUILD)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib --period-ns $(V3_PERIOD) --out $(V3_CUT_BUDGET)
 	touch $@
 
 # Liberty copies for the tree stage, with the planned load limits
@@ -343,12 +374,12 @@ $(V3_CUT_STAMP): $(V3_ROUND4_STAMP)
 # list names, each given more cuts or a wider wire sized to 85% of its
 # limit; other nets give way and are routed again. An element that finds
 # no room stops the flow.
-V3_EM_HASH := $(call hash,layout3/em_fix.tsv layout21/em_rows.py layout21/reroute.tcl $(V3_FIX_TOOLS),$(V3_CUT_HASH))
+V3_EM_HASH := $(call hash,$(V3_EM_FIX) layout21/em_rows.py layout21/reroute.tcl $(V3_FIX_TOOLS),$(V3_CUT_HASH))
 V3_EM_STAMP := $(call v3r_stamp,12_em,$(V3_EM_HASH),$(V3_PNR_DIR)/12_em_cuts.txt)
 
 $(V3_EM_STAMP): $(V3_CUT_STAMP)
 	@rm -f $(V3_PNR_DIR)/.stamp-12_em-*
-	$(call v3r_fix,12_em_fix,$(V3_PNR_DIR)/12_cuts,layout3/em_fix.tsv,,layout21/em_rows.py)
+	$(call v3r_fix,12_em_fix,$(V3_PNR_DIR)/12_cuts,$(V3_EM_FIX),,layout21/em_rows.py)
 	$(call v3r_stage,layout21/reroute.tcl,12_em,$(V3_PNR_DIR)/12_em_fix.odb, \
 	  DISPLACED=$(V3_PNR_DIR)/12_em_fix_displaced.txt RETRY= STAGE=12_em)
 	grep -E '^(reroute|antenna round)' $(V3_LOGS)/12_em.log
@@ -380,7 +411,8 @@ $(V3_ANT_STAMP): $(V3_EM_STAMP)
 # $(call v3_last_fix,stage,database and DEF in,more options): every
 # driver below its plan gets its planned cuts where no other net gives way
 define v3_last_fix
-	$(V3_DRIVER_CUTS) --def $(2).def --report $(V3_PNR_DIR)/$(1)_open.txt --targets $(V3_PNR_DIR)/$(1)_all.tsv | tail -2
+	$(V3_DRIVER_CUTS) --def $(2).def --report $(V3_PNR_DIR)/$(1)_open.txt --targets $(V3_PNR_DIR)/$(1)_all.tsv \
+	  $(V3_LAST_LIST) | tail -2
 	awk -F '\t' 'BEGIN { OFS = "\t" } /^(#|net\t)/ { print; next } { $$13 = $$14; print }' \
 	  $(V3_PNR_DIR)/$(1)_all.tsv > $(V3_PNR_DIR)/$(1)_targets.tsv
 	: > $(V3_PNR_DIR)/$(1)_unfixed.txt
@@ -403,7 +435,13 @@ endef
 
 $(eval $(call v3r_round,5,$(V3_PNR_DIR)/12_antenna.odb,$(V3_ANT_HASH),$(V3_ANT_STAMP),,retry))
 
-V3_LAST_HASH := $(call hash,scripts/check_driver_cuts.py $(V3_FIX_TOOLS),$(V3_ROUND5_HASH))
+# Release 3.0 lists every element below the rows and aims each at the
+# planned count. Releases 2.2 and 3.1 list only the elements below the
+# planned count: an element already at it can find no room to be laid again
+# where its own net's met1 stands close, and is then routed again and left
+# with fewer cuts (run r38, clkbuf_north_1 of release 3.1).
+V3_LAST_LIST := $(if $(V3_MENDED),--below-plan-only)
+V3_LAST_HASH := $(call hash,scripts/check_driver_cuts.py $(V3_FIX_TOOLS),$(V3_ROUND5_HASH)$(V3_LAST_LIST))
 V3_LAST_STAMP := $(call v3r_stamp,12_last_cuts,$(V3_LAST_HASH),$(V3_PNR_DIR)/12_last_cuts.txt)
 
 $(V3_LAST_STAMP): $(V3_ROUND5_STAMP)
@@ -464,14 +502,14 @@ $(V3_GDS_STAMP): $(V3_FINAL_STAMP)
 # 2.0, and the cut count at every tree driver against its plan.
 V3_GATE_DIR := $(V3_DIR)/em_gate
 V3_GATE_INPUTS := scripts/em_nets.tcl scripts/check_em.py scripts/em_tree.py scripts/check_driver_cuts.py \
-                   signoff/coreg_100.toml signoff/coreg_100.limits.toml
+                   signoff/$(V3_CONFIG).toml $(V3_LIMITS)
 V3_GATE_HASH := $(call hash,$(V3_GATE_INPUTS),$(V3_GDS_HASH) $(V3_SRC_HASH))
 V3_GATE_STAMP := $(call stamp,$(V3_GATE_DIR),$(V3_GATE_HASH),$(V3_GATE_DIR)/report.txt $(V3_GATE_DIR)/driver_cuts.txt)
 
 $(V3_GATE_STAMP): $(V3_GDS_STAMP) $(V3_SRC_STAMP)
 	@rm -f $(V3_GATE_DIR)/.stamp-*
 	@mkdir -p $(V3_GATE_DIR)
-	signoff run signoff/coreg_100.toml --only parasitics,power,ir --out $(V3_GATE_DIR)/signoff \
+	signoff run signoff/$(V3_CONFIG).toml --only parasitics,power,ir --out $(V3_GATE_DIR)/signoff \
 	  -j $(SIGNOFF_JOBS) > $(V3_GATE_DIR)/signoff.log 2>&1 || { tail -20 $(V3_GATE_DIR)/signoff.log; exit 1; }
 	tail -1 $(V3_GATE_DIR)/signoff.log
 	env $(V3_TREE_ENV) CORNERS=fast DESIGN_DB=$(V3_FINAL_DIR)/coreg.odb PNR_DIR=$(V3_GATE_DIR)/nets \
@@ -483,7 +521,7 @@ $(V3_GATE_STAMP): $(V3_GDS_STAMP) $(V3_SRC_STAMP)
 	  --def $(V3_FINAL_DIR)/coreg.def --signoff $(V3_GATE_DIR)/signoff --nets $(V3_GATE_DIR)/nets.tsv \
 	  --pins $(V3_GATE_DIR)/pins.tsv --spef $(V3_GATE_DIR)/signoff/parasitics/ff_n40C_1v95.spef \
 	  --spef $(V3_GATE_DIR)/signoff/parasitics/ss_100C_1v60.spef --supply VDD --supply VSS \
-	  --layout coreg_100 --period-ns 10.0 --detail-above 90 --report $(V3_GATE_DIR)/report.txt --detail $(V3_GATE_DIR)/detail.tsv \
+	  --layout $(V3_CONFIG) --period-ns $(V3_PERIOD) --detail-above 90 --report $(V3_GATE_DIR)/report.txt --detail $(V3_GATE_DIR)/detail.tsv \
 	  || { grep -E '^(FAIL|OVER|  )' $(V3_GATE_DIR)/report.txt | head -60; \
 	       echo "EM gate: elements over their limits, listed in $(V3_GATE_DIR)/detail.tsv"; exit 1; }
 	python3 scripts/check_driver_cuts.py --tech-lef $(V3_TECH_LEF) --cell-lef $(V3_CELL_LEF) --cell-lef $(V3_SRAM_LEF) \
@@ -496,9 +534,9 @@ v3-route: $(V3_ROUTE_STAMP)
 v3-final: $(V3_FINAL_STAMP) $(V3_GDS_STAMP)
 v3-gate: $(V3_GATE_STAMP)
 
-# Hand-off views of release 2.1
-V3_HANDOFF_DIR := $(BUILD)/handoff_3.0
-V3_HANDOFF_LOGS := $(BUILD)/handoff_3.0_logs
+# Hand-off views of the release
+V3_HANDOFF_DIR := $(BUILD)/handoff_$(V3_RELEASE)
+V3_HANDOFF_LOGS := $(BUILD)/handoff_$(V3_RELEASE)_logs
 V3_HANDOFF_HASH := $(call hash,$(HANDOFF_INPUTS),$(V3_GDS_HASH) $(LIB_HASH) $(HANDOFF_LIB_KEY) $(HANDOFF_TYPICAL_NOTE))
 V3_HANDOFF_STAMP := $(call stamp,$(V3_HANDOFF_DIR),$(V3_HANDOFF_HASH),$(addprefix $(V3_HANDOFF_DIR)/,$(HANDOFF_FILES)))
 
@@ -527,7 +565,7 @@ $(V3_HANDOFF_STAMP): $(V3_FINAL_STAMP) $(V3_GDS_STAMP) | $(LIB_STAMP)
 	$(call v3r_handoff_session,flow/scan_def.tcl,scan,SCAN_DEF=$(V3_HANDOFF_DIR)/coreg.scandef \
 	  SCAN_REPORT=$(V3_HANDOFF_DIR)/coreg_scan_chains.txt SCAN_ORDER=$(V3_PNR_DIR)/scan_chains.txt)
 	cat $(V3_HANDOFF_DIR)/coreg_scan_chains.txt
-	HANDOFF_TITLE="coreg release 3.0 hand-off views" \
+	HANDOFF_TITLE="coreg release $(V3_RELEASE) hand-off views" \
 	  bash scripts/handoff.sh $(V3_FINAL_DIR) $(BUILD)/lib $(V3_HANDOFF_LOGS) $(V3_HANDOFF_DIR) "$(HANDOFF_TYPICAL_NOTE)"
 	touch $@
 
@@ -543,9 +581,9 @@ v3-own-checks: $(V3_SRC_STAMP)
 	status=0; \
 	$(MAKE) --no-print-directory own-checks OWN_DIR=$(V3_DIR)/own_checks OWN_LAYOUT=$(V3_PNR_DIR) \
 	    OWN_CHAINS=$(V3_PNR_DIR)/scan_chains.txt OWN_TESTS=$(V3_SRC)/tests RTL="$(V3_RTL)" \
-	    OWN_SIGNOFF=$(BUILD)/signoff/coreg_100 OWN_EM_LAYOUT=coreg_100 OWN_EM_PERIOD=10.0 || status=1; \
+	    OWN_SIGNOFF=$(BUILD)/signoff/$(V3_CONFIG) OWN_EM_LAYOUT=$(V3_CONFIG) OWN_EM_PERIOD=$(V3_PERIOD) || status=1; \
 	$(V3_ENV) LIB_DIR=$(BUILD)/lib DESIGN_DB=$(V3_FINAL_DIR)/coreg.odb SDC_FILE=$(V3_FINAL_DIR)/views.sdc \
-	    SLEW_SPEF=$(BUILD)/signoff/coreg_100/parasitics/tt_025C_1v80.spef SLEW_REPORT=$(V3_DIR)/own_checks/sram_pin_slew.txt \
+	    SLEW_SPEF=$(BUILD)/signoff/$(V3_CONFIG)/parasitics/tt_025C_1v80.spef SLEW_REPORT=$(V3_DIR)/own_checks/sram_pin_slew.txt \
 	    $(PNR) scripts/sram_pin_slew.tcl > $(V3_DIR)/own_checks/sram_pin_slew.log 2>&1 || status=1; \
 	grep '^SRAM pin slew' $(V3_DIR)/own_checks/sram_pin_slew.log || { tail -5 $(V3_DIR)/own_checks/sram_pin_slew.log; status=1; }; \
 	exit $$status
@@ -572,13 +610,13 @@ V3_IMAGE_DIR := $(V3_DIR)/images
 v3-images: $(V3_FINAL_STAMP)
 	@mkdir -p $(V3_IMAGE_DIR)
 	QT_QPA_PLATFORM=offscreen PNR_DIR=$(V3_PNR_DIR) IMAGE_DEF=$(V3_FINAL_DIR)/coreg.def \
-	  IMAGE_FILE=$(V3_IMAGE_DIR)/layout_3.0.png openroad -no_splash -exit scripts/layout_image.tcl
+	  IMAGE_FILE=$(V3_IMAGE_DIR)/layout_$(V3_RELEASE).png openroad -no_splash -exit scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen PNR_DIR=$(V3_PNR_DIR) IMAGE_DEF=$(V3_FINAL_DIR)/coreg.def \
-	  IMAGE_FILE=$(V3_IMAGE_DIR)/clock_tree_3.0.png IMAGE_NAME="coreg release 3.0" \
+	  IMAGE_FILE=$(V3_IMAGE_DIR)/clock_tree_$(V3_RELEASE).png IMAGE_NAME="coreg release $(V3_RELEASE)" \
 	  openroad -no_splash -exit scripts/clock_tree_image.tcl | grep -E '^(level|core_clk|cfg_clk)' \
-	  | tee $(V3_IMAGE_DIR)/clock_tree_3.0.txt
+	  | tee $(V3_IMAGE_DIR)/clock_tree_$(V3_RELEASE).txt
 	python3 scripts/congestion_map.py --guides $(V3_PNR_DIR)/reports/route.guide --def $(V3_FINAL_DIR)/coreg.def \
-	  --png $(V3_IMAGE_DIR)/congestion_3.0.png --report $(V3_IMAGE_DIR)/congestion_3.0.txt
+	  --png $(V3_IMAGE_DIR)/congestion_$(V3_RELEASE).png --report $(V3_IMAGE_DIR)/congestion_$(V3_RELEASE).txt
 v3-last-cuts: $(V3_LAST_STAMP)
 
 # Early sign-off of the grade's placement, and the proof of its placed
@@ -587,7 +625,12 @@ v3-last-cuts: $(V3_LAST_STAMP)
 # RTL ties low, is left out on both sides.
 .PHONY: v3-early v3-equiv-place
 v3-early: $(V3_PLACE_STAMP)
-	signoff run signoff/coreg_100.toml --early $(V3_PNR_DIR)/7_place.def --out $(V3_DIR)/signoff_early -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(V3_CONFIG).toml --early $(V3_PNR_DIR)/7_place.def --out $(V3_DIR)/signoff_early -j $(SIGNOFF_JOBS)
+
+# Sign-off's lock, design and bench checks on the set's sources, for CI
+.PHONY: v3-signoff-function
+v3-signoff-function: $(V3_SRC_STAMP)
+	signoff run signoff/$(V3_CONFIG).toml --only lock,design,bench --out $(V3_DIR)/signoff_ci -j $(SIGNOFF_JOBS)
 
 v3-equiv-place: $(V3_PLACE_STAMP)
 	rm -rf $(V3_DIR)/equiv_place
@@ -599,15 +642,25 @@ v3-equiv-place: $(V3_PLACE_STAMP)
 .PHONY: v3-unit-report
 v3-unit-report:
 	$(call v3_session,layout3/unit_slack.tcl,unit_slack_routed,$(V3_FINAL_DIR)/coreg.odb,CORNERS=slow \
-	  UNIT_SPEF=$(abspath $(BUILD)/signoff/coreg_100/parasitics/ss_100C_1v60.spef) REPORT_OUT=$(abspath $(V3_DIR)/routed_timing.txt))
+	  UNIT_SPEF=$(abspath $(BUILD)/signoff/$(V3_CONFIG)/parasitics/ss_100C_1v60.spef) REPORT_OUT=$(abspath $(V3_DIR)/routed_timing.txt))
 	sed -n 1,30p $(V3_DIR)/routed_timing.txt
+
+# Timing of the tile-start paths of releases 2.2 and 3.1, on sign-off's
+# parasitics of the release run, slow corner then fast
+.PHONY: v3-paths
+v3-paths:
+	$(call v3_session,mend/paths.tcl,paths_slow,$(V3_FINAL_DIR)/coreg.odb,CORNERS=slow TIMER_HOOKS=$(TIMER_HOOKS) \
+	  PATHS_SPEF=$(abspath $(BUILD)/signoff/$(V3_CONFIG)/parasitics/ss_100C_1v60.spef) REPORT_OUT=$(abspath $(V3_DIR)/paths_slow.txt))
+	$(call v3_session,mend/paths.tcl,paths_fast,$(V3_FINAL_DIR)/coreg.odb,CORNERS=fast TIMER_HOOKS=$(TIMER_HOOKS) \
+	  PATHS_SPEF=$(abspath $(BUILD)/signoff/$(V3_CONFIG)/parasitics/ff_n40C_1v95.spef) REPORT_OUT=$(abspath $(V3_DIR)/paths_fast.txt))
+	cat $(V3_DIR)/paths_slow.txt $(V3_DIR)/paths_fast.txt
 
 # The SRAM pin slew check, seen to fail with its limit lowered to 30 ps
 .PHONY: v3-slew-probe
 v3-slew-probe: $(V3_FINAL_STAMP)
 	@mkdir -p $(V3_DIR)/probe
 	if $(V3_ENV) LIB_DIR=$(BUILD)/lib DESIGN_DB=$(V3_FINAL_DIR)/coreg.odb SDC_FILE=$(V3_FINAL_DIR)/views.sdc \
-	    SLEW_SPEF=$(BUILD)/signoff/coreg_100/parasitics/tt_025C_1v80.spef SLEW_REPORT=$(V3_DIR)/probe/sram_pin_slew.txt \
+	    SLEW_SPEF=$(BUILD)/signoff/$(V3_CONFIG)/parasitics/tt_025C_1v80.spef SLEW_REPORT=$(V3_DIR)/probe/sram_pin_slew.txt \
 	    SLEW_LIMIT=0.030 $(PNR) scripts/sram_pin_slew.tcl > $(V3_DIR)/probe/sram_pin_slew.log 2>&1; then \
 	  echo "FAIL: the SRAM pin slew check passed with a 30 ps limit"; exit 1; \
 	fi
