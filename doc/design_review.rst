@@ -563,7 +563,32 @@ G13  The forward-difference accumulator's slack is not given  medium   Routed ti
 G14  scan_en and scan_mode are said to be untimed in func,    low      Both are held at 0 by case analysis in func, and the scan    sign-off constrained           fixed
      while the limits give scan_* a budget                             inputs are timed at 40% of the period
 ==== ======================================================== ======== ============================================================ ============================== ==========
+
 Row T2 of the review of the six-tap change stays open for releases 1.0 to
 2.1 (release 2.1 by the grade's own check: 85 of 154 pins over 40 ps,
 run r37). In release 3.0 the inverter pairs bring every pin under it
 (worst 33.6 ps, run r35).
+
+Faults found in the released RTL
+================================
+
+Two faults of the tile start were shown on the RTL that releases 1.0 to
+3.0 share (release 1.1's, and the grade's own ingest), each with an input
+given edge by edge. Both are mended in the RTL of releases 2.2 and 3.1
+(``mend/``), and each has a bench sweep that fails on releases 1.1 and 3.0
+and passes on releases 2.2 and 3.1 (run r39).
+
+==== ======================================================== ======== ============================================================ ============================== ==========
+Item Failing case                                             Severity Fix                                                          Covered by                     Status
+==== ======================================================== ======== ============================================================ ============================== ==========
+F1   Set committed, cfg_rst_n falls, and the tile's first     high     The phase generator copies the seeds on every edge of the    test=cfg_reset (sweep of the   fixed in
+     sample is taken at the edge at which the cfg reset                tile-start state, so the last copy is taken at the tile      first sample across the reset, 2.2 and 3.1
+     asserts: the tile runs with the committed lines, lag              start with the lines, lag and LAST                           every output checked);
+     and LAST but with all twelve seeds 0, and no bit                                                                               tests/tile_start_cases.sh
+     reports it
+F2   Table write taken while IDLE is 1, and the tile's first  medium   The register file holds the ingest's tile start off in the   test=tables (sweep of the      fixed in
+     sample at the edge at which the register file hands it            cfg_clk cycle in which it takes a table access on IDLE       first sample across the        2.2 and 3.1
+     to the core: the tile starts and the write is refused                                                                          write's edges, response, edge
+     with SLVERR at edge 4, a latency the interface does not                                                                        and word checked);
+     list                                                                                                                           tests/tile_start_cases.sh
+==== ======================================================== ======== ============================================================ ============================== ==========

@@ -131,6 +131,26 @@ r36-release-3.0              --release PASS   +0.294   0        +0.109  --      
 r37-release-3.0-signoff      make signoff: 7  +0.294   0        +0.109  --                   deck 0          571,178
                              of 7 SIGNOFF
                              PASS, 111 min
+r38-mend-first-layouts (2.2) GDS, EM gate     +0.634   0        +0.107  not recorded         router 0        not recorded
+                             86.2%
+r38-mend-first-layouts (3.1) last cut stage   +0.233   0        +0.130  not recorded         router 0        not recorded
+                             stopped; after   (second
+                             the list change: run)
+                             GDS, EM gate
+                             88.9%
+r39-tile-start-cases         bench: fail on   --       --       --      --                   --              --
+                             1.1 and 3.0,
+                             pass on 2.2 and
+                             3.1
+r40-releases-2.2-3.1 (2.2)   SIGNOFF PASS     +0.812   0        +0.116  --                   deck 0          558,404
+                             (--record)
+r40-releases-2.2-3.1 (3.1)   SIGNOFF PASS     +0.224   0        +0.118  --                   deck 0          582,075
+                             (--record)
+r41-releases-2.2-3.1-release --release PASS   +0.812,  0        +0.116, --                   deck 0          558,404;
+                             (both)           +0.224            +0.118                                       582,075
+r42-nine-release-signoff     make signoff: 9  --       --       --      --                   deck 0          --
+                             of 9 SIGNOFF
+                             PASS, 164 min
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
