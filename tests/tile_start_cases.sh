@@ -7,7 +7,8 @@
 # run passes when its last line is BENCH PASS with no error, and fails when
 # the bench reports BENCH FAIL for the case and stops on its own assertion.
 # Anything else (a build error, a crash, a time-out, no verdict) is an
-# error whatever was expected.
+# error whatever was expected. The RTL sets are built and run side by side,
+# and their lines are printed in the order given.
 
 set -u -o pipefail
 
@@ -21,7 +22,8 @@ bench_dir=$(dirname "$bench")
 status=0
 mkdir -p "$out"
 
-for run in "$@"; do
+run_set() {
+    local run=$1 status=0
     expect=${run%%:*}
     rest=${run#*:}
     period=${rest%%:*}
@@ -44,8 +46,7 @@ for run in "$@"; do
             "${sources[@]}" "$bench" "$bench_dir"/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
             >"$obj/build.log" 2>&1; then
         echo "ERROR $rtl: the bench did not build, see $obj/build.log"
-        status=1
-        continue
+        return 1
     fi
 
     for case in $cases; do
@@ -72,6 +73,21 @@ for run in "$@"; do
             status=1
         fi
     done
+    return $status
+}
+
+pids=()
+index=0
+for run in "$@"; do
+    index=$((index + 1))
+    run_set "$run" >"$out/set_$index.txt" 2>&1 &
+    pids+=($!)
+done
+index=0
+for pid in "${pids[@]}"; do
+    index=$((index + 1))
+    wait "$pid" || status=1
+    cat "$out/set_$index.txt"
 done
 
 exit $status
