@@ -13,7 +13,9 @@ side by side, three jobs each while layouts are built, five after) under
 rehearsal ran beside it on another clone, and a ``--release`` sign-off
 of release 3.1 for its first minute. Free memory was logged every 30 s,
 and its lowest was 10.6 GB at 18:23:14, while the release 2.1 layout was being
-built beside two sign-offs.
+built beside two sign-offs. Commit 98b19bb is not in this history: its
+sources were committed again as 48a5582, and run r43 repeated this run on
+that commit with the same DEFs.
 
 ======= ============= ===================================================
 Release Layout built  Sign-off (``signoff:`` lines of the run's log)

@@ -151,6 +151,9 @@ r41-releases-2.2-3.1-release --release PASS   +0.812,  0        +0.116, --      
 r42-nine-release-signoff     make signoff: 9  --       --       --      --                   deck 0          --
                              of 9 SIGNOFF
                              PASS, 164 min
+r43-make-signoff             make signoff: 9  --       --       --      --                   deck 0          --
+                             of 9 SIGNOFF
+                             PASS, 150 min
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
