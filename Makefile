@@ -160,13 +160,15 @@ $(BENCH_STAMP):
 	touch $@
 
 # Own tests of the scripts, the release 1.1 cfg_reset run on a register
-# file that keeps a read response through a cfg reset, and the driver cut
-# check on small DEFs with a cut missing
+# file that keeps a read response through a cfg reset, the driver cut
+# check on small DEFs with a cut missing, and the clock arrival check on
+# small reports
 test: lib
 	bash tests/cell_list.sh $(BUILD)/lib
 	bash tests/cfg_reset_read.sh $(BUILD)
 	bash tests/driver_cuts.sh
 	bash tests/grade_equiv.sh
+	bash tests/clock_arrival.sh
 
 SIGNOFF_JOBS ?= 5
 

@@ -44,6 +44,11 @@ V3_EM_FIX := $(if $(filter v31,$(V3_RTL_SET)),mend/em_fix_31.tsv,layout3/em_fix.
 V3_RELEASE := $(if $(filter v31,$(V3_RTL_SET)),3.1,3.0)
 endif
 
+# Release 3.1's bound on its mean clock arrival at the slow corner: no later
+# than release 3.0's 4.080 ns, with cfg_clk within 50 ps of core_clk
+V3_ARRIVAL_AIM := $(if $(filter v31,$(V3_RTL_SET)),4.080)
+V3_ARRIVAL_GAP := 0.050
+
 .PHONY: v3-src v3-synth v3-place v3-trial-report v3-last-cuts
 
 # Sources: release 1.1's copy, with the grade's modules in place of its own.
@@ -247,14 +252,19 @@ $(V3_TREE_LIB_STAMP): $(V3_BUDGET_STAMP)
 	touch $@
 
 # Clock tree and routing
-V3_CTS_HASH := $(call hash,layout3/cts.tcl layout21/tree_nets.tcl layout2/budget.tcl $(V3_CALIBRATION),$(V3_KEY2) $(V3_TREE_LIB_HASH) $(V3_TREE_CELLS))
+# Release 3.1 takes the registers beyond the distance from core_clk's port
+# within which 90% of them lie off the main tree, and balances its chains
+# to the nearest mean (layout3/cts.tcl); release 3.0 is built as released.
+V3_FAR_SHARE := $(if $(filter v31,$(V3_RTL_SET)),0.90)
+V3_CTS_HASH := $(call hash,layout3/cts.tcl layout21/tree_nets.tcl layout2/budget.tcl $(V3_CALIBRATION),$(V3_KEY2) $(V3_TREE_LIB_HASH) $(V3_TREE_CELLS)$(if $(V3_FAR_SHARE), far-$(V3_FAR_SHARE)))
 V3_CTS_STAMP := $(call v3r_stamp,8_cts,$(V3_CTS_HASH),$(V3_PNR_DIR)/8_driver_plan.tsv)
 V3_ROUTE_HASH := $(call hash,layout21/route.tcl layout21/pin_access.tcl layout2/budget.tcl,$(V3_CTS_HASH))
 V3_ROUTE_STAMP := $(call v3r_stamp,9_route,$(V3_ROUTE_HASH))
 
 $(V3_CTS_STAMP): $(V3_PLACE_STAMP) $(V3_TREE_LIB_STAMP)
-	$(call v3r_stage,layout3/cts.tcl,8_cts,$(V3_PNR_DIR)/7_place.odb,LIB_DIR=$(V3_TREE_LIB) CTS_CELLS="$(V3_TREE_CELLS)")
-	grep -E '^(clock drivers|mean clock arrival|tree nets)' $(V3_LOGS)/8_cts.log
+	$(call v3r_stage,layout3/cts.tcl,8_cts,$(V3_PNR_DIR)/7_place.odb,LIB_DIR=$(V3_TREE_LIB) CTS_CELLS="$(V3_TREE_CELLS)" \
+	  FAR_REGISTER_SHARE=$(V3_FAR_SHARE) BALANCE_NEAREST=$(if $(V3_FAR_SHARE),1,0))
+	grep -E '^(clock drivers|mean clock arrival|tree nets|north registers|far registers|balance between)' $(V3_LOGS)/8_cts.log
 	touch $@
 
 $(V3_ROUTE_STAMP): $(V3_CTS_STAMP)
@@ -576,7 +586,9 @@ handoff: $(V3_HANDOFF_STAMP)
 # Our own checks on the release 3.0 layout, with the grade's RTL, release
 # 1.1's tests and the grade's own scan chains, the EM charge at 100 MHz,
 # and the SRAM address and mask pins against the macro's own 40 ps at the
-# typical corner on sign-off's typical parasitics
+# typical corner on sign-off's typical parasitics; for release 3.1 also the
+# mean clock arrival that the release's whole sign-off reports, against
+# $(V3_ARRIVAL_AIM) ns
 v3-own-checks: $(V3_SRC_STAMP)
 	status=0; \
 	$(MAKE) --no-print-directory own-checks OWN_DIR=$(V3_DIR)/own_checks OWN_LAYOUT=$(V3_PNR_DIR) \
@@ -586,6 +598,11 @@ v3-own-checks: $(V3_SRC_STAMP)
 	    SLEW_SPEF=$(BUILD)/signoff/$(V3_CONFIG)/parasitics/tt_025C_1v80.spef SLEW_REPORT=$(V3_DIR)/own_checks/sram_pin_slew.txt \
 	    $(PNR) scripts/sram_pin_slew.tcl > $(V3_DIR)/own_checks/sram_pin_slew.log 2>&1 || status=1; \
 	grep '^SRAM pin slew' $(V3_DIR)/own_checks/sram_pin_slew.log || { tail -5 $(V3_DIR)/own_checks/sram_pin_slew.log; status=1; }; \
+	if [ -n "$(V3_ARRIVAL_AIM)" ]; then \
+	  python3 scripts/check_clock_arrival.py --report $(BUILD)/signoff/$(V3_CONFIG)/report.json \
+	    --aim-ns $(V3_ARRIVAL_AIM) --gap-ns $(V3_ARRIVAL_GAP) > $(V3_DIR)/own_checks/clock_arrival.txt 2>&1 || status=1; \
+	  cat $(V3_DIR)/own_checks/clock_arrival.txt; \
+	fi; \
 	exit $$status
 
 # Proof of the grade's routed netlist against its RTL
