@@ -354,16 +354,41 @@ proc delay_root {clock} {
 # legalizing the stacked chain moved cfg_clk by 29 ps (run r44).
 set nearest [setting BALANCE_NEAREST 0]
 proc take_back {net_name} {
+  # insert_buffer puts a buffer on a port's net at its loads, and on any
+  # other net at its driver. A buffer at a port's loads is removed by
+  # remove_buffers, which keeps the port's net; one at a driver is taken
+  # out by hand, so that the net keeps its name.
+  set net [$::block findNet $net_name]
   set loads {}
-  foreach iterm [[$::block findNet $net_name] getITerms] {
-    if {![$iterm isOutputSignal]} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
       lappend loads [$iterm getInst]
     }
   }
-  if {[llength $loads] != 1 || ![string match *_delay* [[lindex $loads 0] getName]]} {
+  if {[llength [$net getBTerms]] && [llength $loads] == 1 && [string match *_delay* [[lindex $loads 0] getName]]} {
+    remove_buffers [get_cells [[lindex $loads 0] getName]]
+  } elseif {$driver ne "" && [string match *_delay* [[$driver getInst] getName]]} {
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set source ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq "" || [llength [$input getITerms]] != 2} {
+      error "the delay buffer [$buffer getName] on $net_name has no single driver"
+    }
+    $source disconnect
+    odb::dbInst_destroy $buffer
+    $source connect $net
+    odb::dbNet_destroy $input
+  } else {
     error "no delay buffer to take back on $net_name"
   }
-  remove_buffers [get_cells [[lindex $loads 0] getName]]
   estimate_parasitics -placement
 }
 set latency [dict create core_clk [mean_clock_arrival core_clk slow] cfg_clk [mean_clock_arrival cfg_clk slow]]
