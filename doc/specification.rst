@@ -1662,6 +1662,24 @@ drivers end at their plan. Release 2.1's trim of cfg_clk's root chain is
 not used, since the grade's tree stage leaves cfg_clk later than
 core_clk already.
 
+Release 3.1 takes off the main tree, besides the north row's registers,
+every register beyond the distance from core_clk's port within which 90%
+of the registers lie (2,243 um on its placement, 586 registers, most of
+them u_output's by the m_axis pins). The tree builder balances every
+register to its latest branch, and on release 3.1's placement the branch
+to those registers set the tree 0.21 ns later than release 3.0's (run
+r44). They join their group's tree of its own from their clock gate, as
+the north row's registers do. The chains that balance cfg_clk and the
+groups' trees end where the means lie nearest, each step legalized
+before it is measured, and the chain at cfg_clk's port then has its
+buffers resized where that narrows the gap. The SRAM leaves are made
+after the groups' trees, and a tap that stands at the pin counts its
+wire from the tapped leaf against the driver's plan. The tree stage
+reads core_clk 3.714 ns and cfg_clk 3.701 ns, and the routed block 3.808
+ns and 3.813 ns (run r45). The groups' trees draw more clock power than
+the main tree gives back: 9.148 mW against the first layout's 8.990 mW,
+over the grade's aim of 9.0 mW, which ``signoff/pending`` lists.
+
 Aims of the grade
 -----------------
 

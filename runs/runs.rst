@@ -154,6 +154,18 @@ r42-nine-release-signoff     make signoff: 9  --       --       --      --      
 r43-make-signoff             make signoff: 9  --       --       --      --                   deck 0          --
                              of 9 SIGNOFF
                              PASS, 150 min
+r44-v31-tree-regression      tree stage       --       --       --      --                   --              --
+                             (3.1, 3.0): mean
+                             core_clk 3.714
+                             ns with far
+                             registers off
+r45-v31-far-trees            SIGNOFF PASS     +0.330   0        +0.107  --                   deck 0          585,424
+                             (--record)
+r46-v31-release              --release PASS   +0.330   0        +0.107  --                   deck 0          585,424
+r47-v31-make-signoff         make signoff     --       --       --      --                   deck 0          --
+                             (3.1 alone):
+                             SIGNOFF PASS,
+                             67 min
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
