@@ -1,6 +1,6 @@
-========================================================
+=========================================================
 r18: release 2.0, driver limits in three rounds (dropped)
-========================================================
+=========================================================
 
 Run r17's only nets over their EM limits were the repair's own buffers,
 which took no limit until a later round. This run set the limits again
