@@ -160,78 +160,6 @@ clock_tree_synthesis -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16 
   -sink_buffer_max_cap_derate 1.0 -max_sink_slew 0.25 -apply_ndr none
 set_dont_use $clock_only_cells
 
-# Ungated registers
-#
-# The clocks named in UNGATED_TRUNKS reach nearly all their registers
-# through clock gates. The tree builder balances the few registers that
-# no gate drives to the gated trees below the gates, and at release 3.1's
-# core_clk it did so for 143 registers with 38 cells of clkbuf_4 to
-# clkbuf_16 above their 20 leaves, on long wires at the clock's full rate:
-# 0.53 mW by the placement estimate, against 9.4 mW for all the trees. The
-# tree builder builds no gated tree for a clock that reaches no register
-# ungated, so it builds with them; their leaves are then taken off, with
-# the cells above that served them alone, and a trunk (Ungated trunks,
-# below) feeds the leaves instead, delayed by a chain of small cells at its
-# top.
-set ungated_clocks [setting UNGATED_TRUNKS ""]
-set ungated_leaves {}
-if {[llength $ungated_clocks]} {
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [$master isSequential] || ![string match *__clk* [$master getName]]} continue
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set output [$iterm getNet]
-      }
-    }
-    if {$output eq "" || [$output getSigType] ne "CLOCK"} continue
-    set registers 0
-    set others 0
-    foreach iterm [$output getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set load [[$iterm getInst] getMaster]
-      if {[$load isSequential] && ![string match *lclkp* [$load getName]]} {
-        incr registers
-      } else {
-        incr others
-      }
-    }
-    if {!$registers || $others} continue
-    set domain [gate_of $output]
-    if {$domain ni $ungated_clocks} continue
-    dict lappend ungated_leaves $domain $inst
-  }
-  dict for {domain leaves} $ungated_leaves {
-    foreach leaf $leaves {
-      [$leaf findITerm A] disconnect
-    }
-  }
-  set pruned 0
-  set more 1
-  while {$more} {
-    set more 0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master getType] ne "CORE" || [$master isSequential] || ![string match *__clk* [$master getName]]} continue
-      set output ""
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          set output [$iterm getNet]
-        }
-      }
-      if {$output eq "" || [$output getSigType] ne "CLOCK" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      incr pruned
-      set more 1
-    }
-  }
-  dict for {domain leaves} $ungated_leaves {
-    puts "ungated registers of $domain: [llength $leaves] leaves taken off the tree, with $pruned cells above them"
-  }
-}
-
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -387,306 +315,6 @@ dict for {key clocks} $north_registers {
   dict set north_nets [$net getName] $clocks
   incr index
 }
-
-# Ungated trunks
-#
-# The leaves of an ungated clock's registers hang on a trunk from the
-# driver of the net that feeds the clock's first gate. The trunk is a
-# rectilinear Steiner arborescence: each leaf lies at its Manhattan
-# distance from the source along it, and leaves share wire wherever their
-# shortest paths can. A TRUNK_CELL (clkbuf_4 unless set) stands every
-# TRUNK_STEP microns (350) of wire and load, and none stands on a macro.
-# The tree builder's balance had taken 38 cells above release 3.1's 20
-# ungated leaves; the trunk that replaces them, with its chain below,
-# drew 0.30 mW less by the placement estimate.
-set trunk_roots {}
-set trunk_sources {}
-dict for {domain leaves} $ungated_leaves {
-  set gate ""
-  foreach inst [$block getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]] && [gate_of [[$inst findITerm CLK] getNet]] eq $domain} {
-      set gate $inst
-      break
-    }
-  }
-  if {$gate eq ""} {
-    error "$domain feeds no clock gate"
-  }
-  set feed [[$gate findITerm CLK] getNet]
-  set feeder ""
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set feeder [$iterm getInst]
-    }
-  }
-  if {$feeder eq ""} {
-    error "nothing drives the net that feeds [$gate getName]"
-  }
-  dict set trunk_sources $domain [list $feed [center [$feeder getBBox]]]
-  set registers {}
-  foreach leaf $leaves {
-    dict lappend trunk_roots $domain [list {*}[center [$leaf getBBox]] [$leaf findITerm A]]
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        foreach load [[$iterm getNet] getITerms] {
-          if {![$load isOutputSignal]} {
-            lappend registers $load
-          }
-        }
-      }
-    }
-  }
-  dict set trunk_registers $domain $registers
-}
-
-# A trunk edge runs on a path of straight pieces: of the L-shaped paths
-# and the Z-shaped ones whose middle piece lies on the line of either end
-# or just beside a macro, the shortest of those that cross the fewest
-# microns of macro. A path over an SRAM would leave its piece unbuffered
-# for the macro's whole width.
-proc crossing {a b} {
-  lassign $a x0 y0
-  lassign $b x1 y1
-  set total 0
-  foreach box $::macro_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$y0 == $y1} {
-      if {$y0 <= $by0 || $y0 >= $by1} continue
-      set total [expr {$total + max(0, min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0))}]
-    } else {
-      if {$x0 <= $bx0 || $x0 >= $bx1} continue
-      set total [expr {$total + max(0, min(max($y0, $y1), $by1) - max(min($y0, $y1), $by0))}]
-    }
-  }
-  return $total
-}
-proc path_length {path} {
-  set length 0
-  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
-    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-  }
-  return $length
-}
-proc trunk_path {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set levels_y [list $y0 $y1]
-  set levels_x [list $x0 $x1]
-  foreach box $::macro_boxes {
-    lassign $box bx0 by0 bx1 by1
-    lappend levels_y [expr {$by0 - $::trunk_grain}] [expr {$by1 + $::trunk_grain}]
-    lappend levels_x [expr {$bx0 - $::trunk_grain}] [expr {$bx1 + $::trunk_grain}]
-  }
-  set candidates {}
-  foreach y $levels_y {
-    lappend candidates [list $from [list $x0 $y] [list $x1 $y] $to]
-  }
-  foreach x $levels_x {
-    lappend candidates [list $from [list $x $y0] [list $x $y1] $to]
-  }
-  set best ""
-  foreach path $candidates {
-    set crossed 0
-    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
-      set crossed [expr {$crossed + [crossing $a $b]}]
-    }
-    set cost [list $crossed [path_length $path]]
-    if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0]
-        || ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])} {
-      set best [list $cost $path]
-    }
-  }
-  lindex $best 1
-}
-proc trunk_point {path t} {
-  # The point at distance t from the path's start.
-  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
-    set piece [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-    if {$t <= $piece} {
-      lassign $a x y
-      set dx [expr {[lindex $b 0] - $x}]
-      set dy [expr {[lindex $b 1] - $y}]
-      if {$piece == 0} {
-        return $a
-      }
-      return [list [expr {round($x + $dx * $t / double($piece))}] [expr {round($y + $dy * $t / double($piece))}]]
-    }
-    set t [expr {$t - $piece}]
-  }
-  lindex $path end
-}
-proc in_macro {point} {
-  lassign $point x y
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-proc trunk_buffer {point loads} {
-  set master [$::db findMaster $::trunk_cell]
-  set name trunk_$::trunk_count
-  incr ::trunk_count
-  set buffer [odb::dbInst_create $::block $master clkbuf_$name]
-  set net [odb::dbNet_create $::block clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  foreach load $loads {
-    $load connect $net
-  }
-  lassign $point x y
-  $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-  $buffer setPlacementStatus PLACED
-  return [$buffer findITerm A]
-}
-# A stub is the loads that one trunk net reaches below a point and the
-# wire they hang on there, each load counted as the wire of its input.
-proc trunk_edge {from to stub} {
-  lassign $stub loads wire
-  set path [trunk_path $from $to]
-  set length [path_length $path]
-  set position 0
-  while {$position + $::trunk_step - $wire < $length} {
-    set t [expr {$position + $::trunk_step - $wire}]
-    if {[in_macro [trunk_point $path $t]]} {
-      set back $t
-      while {$back > $position && [in_macro [trunk_point $path $back]]} {
-        set back [expr {$back - $::trunk_grain}]
-      }
-      if {$back > $position} {
-        set t $back
-      } else {
-        while {$t < $length && [in_macro [trunk_point $path $t]]} {
-          set t [expr {$t + $::trunk_grain}]
-        }
-        if {$t >= $length} break
-      }
-    }
-    set loads [list [trunk_buffer [trunk_point $path $t] $loads]]
-    set wire $::trunk_load
-    set position $t
-  }
-  list $loads [expr {$wire + $length - $position}]
-}
-proc trunk_node {node} {
-  # Buffers the trunk below a node and returns the node's stub.
-  set point [list [dict get $node x] [dict get $node y]]
-  if {[dict exists $node load]} {
-    return [list [list [dict get $node load]] $::trunk_load]
-  }
-  set stubs {}
-  foreach child [dict get $node kids] {
-    set child_point [list [dict get $child x] [dict get $child y]]
-    lappend stubs [trunk_edge $child_point $point [trunk_node $child]]
-  }
-  while {[tcl::mathop::+ {*}[lmap stub $stubs { lindex $stub 1 }]] > $::trunk_step} {
-    set longest ""
-    for {set i 0} {$i < [llength $stubs]} {incr i} {
-      if {[lindex $stubs $i 1] > $::trunk_load && ($longest eq "" || [lindex $stubs $i 1] > [lindex $stubs $longest 1])} {
-        set longest $i
-      }
-    }
-    if {$longest eq ""} break
-    lset stubs $longest [list [list [trunk_buffer $point [lindex $stubs $longest 0]]] $::trunk_load]
-  }
-  list [concat {*}[lmap stub $stubs { lindex $stub 0 }]] [tcl::mathop::+ {*}[lmap stub $stubs { lindex $stub 1 }]]
-}
-proc merge_point {source a b} {
-  set point {}
-  foreach axis {x y} i {0 1} {
-    set s [lindex $source $i]
-    set da [expr {[dict get $a $axis] - $s}]
-    set db [expr {[dict get $b $axis] - $s}]
-    if {$da * $db <= 0} {
-      lappend point $s
-    } elseif {$da > 0} {
-      lappend point [expr {$s + min($da, $db)}]
-    } else {
-      lappend point [expr {$s + max($da, $db)}]
-    }
-  }
-  # A merge point on a macro moves out of it toward the source, by the
-  # shorter way; it stays on a shortest path to both nodes.
-  lassign $point x y
-  foreach box $::macro_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {!($x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1)} continue
-    set moves {}
-    lassign $source sx sy
-    if {$sx <= $bx0} { lappend moves [list [expr {$bx0 - $::trunk_grain}] $y] }
-    if {$sx >= $bx1} { lappend moves [list [expr {$bx1 + $::trunk_grain}] $y] }
-    if {$sy <= $by0} { lappend moves [list $x [expr {$by0 - $::trunk_grain}]] }
-    if {$sy >= $by1} { lappend moves [list $x [expr {$by1 + $::trunk_grain}]] }
-    set best ""
-    foreach move $moves {
-      set distance [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $move]
-      }
-    }
-    if {$best ne ""} {
-      set point [lindex $best 1]
-    }
-    break
-  }
-  return $point
-}
-if {[dict size $trunk_roots]} {
-  set macro_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      set box [$inst getBBox]
-      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set trunk_step [expr {round([setting TRUNK_STEP 350] * [$block getDbUnitsPerMicron])}]
-  set trunk_cell sky130_fd_sc_hd__[setting TRUNK_CELL clkbuf_4]
-  if {![string match *clkbuf_* $trunk_cell]} {
-    error "a trunk is built of buffers, not $trunk_cell"
-  }
-  set trunk_grain [expr {5 * [$block getDbUnitsPerMicron]}]
-  # A load counts as the wire of its input's capacitance, at the clock
-  # layer's capacitance per micron.
-  set rc [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl r]
-  set rules [read $rc]
-  close $rc
-  if {![regexp -line {^set_wire_rc -clock -layer (\S+)} $rules -> clock_layer]
-      || ![regexp -line "^set_layer_rc -layer $clock_layer -capacitance (\\S+)" $rules -> clock_wire_pf]} {
-    error "no clock layer capacitance in the platform's RC rules"
-  }
-  set trunk_load [expr {round([get_property [lindex [get_lib_pins */$trunk_cell/A] 0] capacitance] / $clock_wire_pf \
-    * [$block getDbUnitsPerMicron])}]
-  set trunk_count 0
-  dict for {domain roots} $trunk_roots {
-    lassign [dict get $trunk_sources $domain] feed source
-    set nodes [lmap root $roots { dict create x [lindex $root 0] y [lindex $root 1] load [lindex $root 2] }]
-    # Greedy arborescence: the two nodes whose merge point lies farthest
-    # from the source meet there, until one node is left.
-    while {[llength $nodes] > 1} {
-      set best ""
-      for {set i 0} {$i < [llength $nodes]} {incr i} {
-        for {set j [expr {$i + 1}]} {$j < [llength $nodes]} {incr j} {
-          set point [merge_point $source [lindex $nodes $i] [lindex $nodes $j]]
-          set distance [expr {abs([lindex $point 0] - [lindex $source 0]) + abs([lindex $point 1] - [lindex $source 1])}]
-          if {$best eq "" || $distance > [lindex $best 0]} {
-            set best [list $distance $i $j $point]
-          }
-        }
-      }
-      lassign $best distance i j point
-      set merged [dict create x [lindex $point 0] y [lindex $point 1] kids [list [lindex $nodes $i] [lindex $nodes $j]]]
-      set nodes [lreplace [lreplace $nodes $j $j] $i $i $merged]
-    }
-    set top [lindex $nodes 0]
-    set stub [trunk_edge [list [dict get $top x] [dict get $top y]] $source [trunk_node $top]]
-    set first [trunk_buffer $source [lindex $stub 0]]
-    $first connect $feed
-    dict set trunk_tops $domain [[[$first getInst] findITerm X] getNet]
-    puts "trunk of $domain: $trunk_count [string range $trunk_cell 17 end] to [llength $roots] leaves"
-  }
-}
 detailed_placement
 unset_dont_use $clock_only_cells
 clock_tree_synthesis -clk_nets [dict keys $north_nets] -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -705,6 +333,26 @@ read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# Balance between the clocks
+#
+# cfg_clk has a tenth of the sinks and comes out earlier, so its root gets
+# a chain of buffers until the mean arrivals at the slow corner agree.
+proc delay_root {clock} {
+  set port [$::block findBTerm $clock]
+  set location [list [ord::dbu_to_microns [[$port getBBox] xMin]] [ord::dbu_to_microns [[$::block getCoreArea] yMin]]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [[$port getNet] getName] \
+    -buffer_name ${clock}_delay -net_name ${clock}_delay -location $location
+  estimate_parasitics -placement
+}
+#
+# With BALANCE_NEAREST set, a chain ends where the means lie nearest: a
+# buffer that leaves the gap wider than it found it is taken out again.
+# A clkbuf_8 at the port moved cfg_clk's mean by about 0.17 ns in release
+# 3.1, far more than the 50 ps that the clocks may lie apart, so each
+# buffer of the chain then becomes a clkbuf_4 or a clkbuf_16 where that
+# narrows the gap. Each step is legalized before it is measured, since
+# legalizing the stacked chain moved cfg_clk by 29 ps (run r44).
+set nearest [setting BALANCE_NEAREST 0]
 proc take_back {net_name} {
   # insert_buffer puts a buffer on a port's net at its loads, and on any
   # other net at its driver. A buffer at a port's loads is removed by
@@ -743,96 +391,6 @@ proc take_back {net_name} {
   }
   estimate_parasitics -placement
 }
-proc mean_arrival {clocks} {
-  set sum 0.0
-  foreach iterm $clocks {
-    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
-  }
-  expr {$sum / [llength $clocks]}
-}
-
-# Trunks of ungated registers against the clock
-#
-# The trunk of an ungated clock's leaves gets a chain of clkbuf_8 at its
-# top until its registers' mean comes nearest core_clk's mean, theirs
-# included; a cell that leaves the mean further from it than it found it
-# is taken back, and each of clkbuf_4, clkbuf_8 and clkbuf_16 is tried in
-# its place. This comes before the balance between the clocks, which it
-# moves.
-if {[info exists trunk_registers]} {
-  dict for {domain registers} $trunk_registers {
-    set top [dict get $trunk_tops $domain]
-    set top_name [$top getName]
-    set driver ""
-    foreach iterm [$top getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    lassign [center [$driver getBBox]] x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set count 0
-    while {$count < 60} {
-      set arrival [mean_arrival $registers]
-      set target [mean_clock_arrival core_clk slow]
-      if {$arrival >= $target} break
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $top_name -buffer_name ${top_name}_delay -net_name ${top_name}_delay \
-        -location $location
-      estimate_parasitics -placement
-      incr count
-      if {abs($target - [mean_arrival $registers]) > abs($target - $arrival)} {
-        take_back $top_name
-        incr count -1
-        set best ""
-        foreach cell {clkbuf_4 clkbuf_8 clkbuf_16} {
-          insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -net $top_name -buffer_name ${top_name}_delay \
-            -net_name ${top_name}_delay -location $location
-          estimate_parasitics -placement
-          set trial [expr {abs($target - [mean_arrival $registers])}]
-          take_back $top_name
-          if {$trial < abs($target - $arrival) && ($best eq "" || $trial < [lindex $best 1])} {
-            set best [list $cell $trial]
-          }
-        }
-        if {$best ne ""} {
-          insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $best 0] -net $top_name -buffer_name ${top_name}_delay \
-            -net_name ${top_name}_delay -location $location
-          estimate_parasitics -placement
-          incr count
-        }
-        break
-      }
-    }
-    puts [format "trunk of %s: %d delay cells, %d registers at a mean of %.3f ns against core_clk's %.3f ns" \
-      $domain $count [llength $registers] [mean_arrival $registers] [mean_clock_arrival core_clk slow]]
-  }
-}
-
-# Balance between the clocks
-#
-# cfg_clk has a tenth of the sinks and comes out earlier, so its root gets
-# a chain of buffers until the mean arrivals at the slow corner agree.
-proc delay_root {clock} {
-  set port [$::block findBTerm $clock]
-  set location [list [ord::dbu_to_microns [[$port getBBox] xMin]] [ord::dbu_to_microns [[$::block getCoreArea] yMin]]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [[$port getNet] getName] \
-    -buffer_name ${clock}_delay -net_name ${clock}_delay -location $location
-  estimate_parasitics -placement
-}
-#
-# With BALANCE_NEAREST set, a chain ends where the means lie nearest: a
-# buffer that leaves the gap wider than it found it is taken out again.
-# A clkbuf_8 at the port moved cfg_clk's mean by about 0.17 ns in release
-# 3.1, far more than the 50 ps that the clocks may lie apart, so each
-# buffer of the chain then becomes a clkbuf_4 or a clkbuf_16 where that
-# narrows the gap. Each step is legalized before it is measured, since
-# legalizing the stacked chain moved cfg_clk by 29 ps (run r44).
-#
-# With BALANCE_FINE set as well, the chain stops short of the crossing, so
-# that the gap left is one the early clock still leads by and the cells
-# tried in place of the chain's can close it: on a chain that crossed by
-# 95 ps, they left the clocks 100 ps apart.
-set nearest [setting BALANCE_NEAREST 0]
 set latency [dict create core_clk [mean_clock_arrival core_clk slow] cfg_clk [mean_clock_arrival cfg_clk slow]]
 set early [expr {[dict get $latency cfg_clk] < [dict get $latency core_clk] ? "cfg_clk" : "core_clk"}]
 set late [expr {$early eq "cfg_clk" ? "core_clk" : "cfg_clk"}]
@@ -854,11 +412,10 @@ if {!$nearest} {
     expr {[mean_clock_arrival $::late slow] - [mean_clock_arrival $::early slow]}
   }
   set gap [legal_gap]
-  set fine [setting BALANCE_FINE 0]
   for {set count 0} {$count < 40 && $gap > 0} {incr count} {
     delay_root $early
     set next [legal_gap]
-    if {abs($next) > abs($gap) || ($fine && $next < 0)} {
+    if {abs($next) > abs($gap)} {
       take_back [[[$block findBTerm $early] getNet] getName]
       set gap [legal_gap]
       break
@@ -901,6 +458,13 @@ puts [format "after legalizing: core_clk %.3f ns, cfg_clk %.3f ns" [mean_clock_a
 # core_clk's than it found it is taken out again, and a clkbuf_4 and a
 # clkbuf_16 are each tried in its place; the one that brings the mean
 # nearest is kept, if any brings it nearer.
+proc mean_arrival {clocks} {
+  set sum 0.0
+  foreach iterm $clocks {
+    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $clocks]}
+}
 set target [mean_clock_arrival core_clk slow]
 dict for {name clocks} $north_nets {
   set step 0.0
