@@ -166,6 +166,14 @@ r47-v31-make-signoff         make signoff     --       --       --      --      
                              (3.1 alone):
                              SIGNOFF PASS,
                              67 min
+r48-v31-clock-power          sign-off stopped --       --       --      --                   --              --
+                             at its clocks
+                             check (port
+                             skew 1.10 ns
+                             over 0.5);
+                             balanced trunk:
+                             9.125 mW; taken
+                             back
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
