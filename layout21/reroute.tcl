@@ -29,7 +29,11 @@ proc find_net {name} {
 }
 
 # A first via that had no room is kept off its old place by a met1
-# blockage, so that the router leaves the driver another way
+# blockage, so that the router leaves the driver another way. With
+# RETRY_MCON set, so is a pin's contact that had no room: in release 3.1's
+# layout with its ungated trunk, clknet_leaf_237__1357_ came back to the
+# same contact after the access blockages alone, with its own met1 too
+# close for a second cut there.
 set retried {}
 set moved_vias {}
 foreach line [read_names [setting RETRY ""]] {
@@ -38,7 +42,7 @@ foreach line [read_names [setting RETRY ""]] {
   if {[lsearch -exact $retried $net] < 0} {
     lappend retried $net
   }
-  if {$layer eq "via"} {
+  if {$layer eq "via" || ($layer eq "mcon" && [setting RETRY_MCON 0])} {
     lappend moved_vias [list $x $y]
   }
 }

@@ -160,6 +160,78 @@ clock_tree_synthesis -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16 
   -sink_buffer_max_cap_derate 1.0 -max_sink_slew 0.25 -apply_ndr none
 set_dont_use $clock_only_cells
 
+# Ungated registers
+#
+# The clocks named in UNGATED_TRUNKS reach nearly all their registers
+# through clock gates. The tree builder balances the few registers that
+# no gate drives to the gated trees below the gates, and at release 3.1's
+# core_clk it did so for 143 registers with 38 cells of clkbuf_4 to
+# clkbuf_16 above their 20 leaves, on long wires at the clock's full rate:
+# 0.53 mW by the placement estimate, against 9.4 mW for all the trees. The
+# tree builder builds no gated tree for a clock that reaches no register
+# ungated, so it builds with them; their leaves are then taken off, with
+# the cells above that served them alone, and a trunk (Ungated trunks,
+# below) feeds the leaves instead, balanced with delay cells at the heads
+# of its early branches.
+set ungated_clocks [setting UNGATED_TRUNKS ""]
+set ungated_leaves {}
+if {[llength $ungated_clocks]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || ![string match *__clk* [$master getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || [$output getSigType] ne "CLOCK"} continue
+    set registers 0
+    set others 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [[$iterm getInst] getMaster]
+      if {[$load isSequential] && ![string match *lclkp* [$load getName]]} {
+        incr registers
+      } else {
+        incr others
+      }
+    }
+    if {!$registers || $others} continue
+    set domain [gate_of $output]
+    if {$domain ni $ungated_clocks} continue
+    dict lappend ungated_leaves $domain $inst
+  }
+  dict for {domain leaves} $ungated_leaves {
+    foreach leaf $leaves {
+      [$leaf findITerm A] disconnect
+    }
+  }
+  set pruned 0
+  set more 1
+  while {$more} {
+    set more 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [$master isSequential] || ![string match *__clk* [$master getName]]} continue
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq "" || [$output getSigType] ne "CLOCK" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr pruned
+      set more 1
+    }
+  }
+  dict for {domain leaves} $ungated_leaves {
+    puts "ungated registers of $domain: [llength $leaves] leaves taken off the tree, with $pruned cells above them"
+  }
+}
+
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -315,6 +387,355 @@ dict for {key clocks} $north_registers {
   dict set north_nets [$net getName] $clocks
   incr index
 }
+
+# Ungated trunks
+#
+# The leaves of an ungated clock's registers hang on a trunk from the
+# driver of the net that feeds the clock's first gate. The trunk is a
+# rectilinear Steiner arborescence: each leaf lies at its Manhattan
+# distance from the source along it, and leaves share wire wherever their
+# shortest paths can. A TRUNK_CELL (clkbuf_8 unless set) stands every
+# TRUNK_STEP microns (350) of wire and load, and none stands on a macro; a
+# trunk of clkbuf_4 reached release 3.1's west leaves 0.85 ns after
+# core_clk's mean. With its clusters and delay cells (below), the trunk
+# drew 0.15 mW less than the tree builder's branch by the placement
+# estimate (run r48).
+set trunk_roots {}
+set trunk_sources {}
+set cluster_count 0
+dict for {domain leaves} $ungated_leaves {
+  set gate ""
+  foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && [gate_of [[$inst findITerm CLK] getNet]] eq $domain} {
+      set gate $inst
+      break
+    }
+  }
+  if {$gate eq ""} {
+    error "$domain feeds no clock gate"
+  }
+  set feed [[$gate findITerm CLK] getNet]
+  set feeder ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feeder [$iterm getInst]
+    }
+  }
+  if {$feeder eq ""} {
+    error "nothing drives the net that feeds [$gate getName]"
+  }
+  dict set trunk_sources $domain [list $feed [center [$feeder getBBox]]]
+  # Leaves close together share a clkbuf_4 at their centroid, so that they
+  # lie at one depth of the trunk: a cluster takes each leaf whose joining
+  # keeps it within TRUNK_CLUSTER microns (250) of Manhattan extent and
+  # TRUNK_CLUSTER_LEAVES leaves (6), where it grows least, or starts one.
+  set limit [expr {round([setting TRUNK_CLUSTER 250] * [$block getDbUnitsPerMicron])}]
+  set most [setting TRUNK_CLUSTER_LEAVES 6]
+  set clusters {}
+  set items [lmap leaf $leaves { concat [center [$leaf getBBox]] [list $leaf] }]
+  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $items]] {
+    lassign $item x y leaf
+    set best ""
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      lassign [lindex $clusters $i] x0 y0 x1 y1 members
+      if {[llength $members] >= $most} continue
+      set grown [expr {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)}]
+      if {$grown > $limit} continue
+      set growth [expr {$grown - ($x1 - $x0 + $y1 - $y0)}]
+      if {$best eq "" || $growth < [lindex $best 0]} {
+        set best [list $growth $i]
+      }
+    }
+    if {$best eq ""} {
+      lappend clusters [list $x $y $x $y [list $leaf]]
+    } else {
+      set i [lindex $best 1]
+      lassign [lindex $clusters $i] x0 y0 x1 y1 members
+      lset clusters $i [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}] \
+        [concat $members [list $leaf]]]
+    }
+  }
+  set master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
+  foreach cluster $clusters {
+    set members [lindex $cluster 4]
+    if {[llength $members] == 1} {
+      set leaf [lindex $members 0]
+      dict lappend trunk_roots $domain [list {*}[center [$leaf getBBox]] [$leaf findITerm A]]
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach leaf $members {
+      lassign [center [$leaf getBBox]] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $members]}]
+    set cy [expr {$sy / [llength $members]}]
+    set name trunk_cluster_$cluster_count
+    incr cluster_count
+    set driver [odb::dbInst_create $block $master clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$driver findITerm X] connect $net
+    foreach leaf $members {
+      [$leaf findITerm A] connect $net
+    }
+    $driver setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+    $driver setPlacementStatus PLACED
+    dict lappend trunk_roots $domain [list $cx $cy [$driver findITerm A]]
+  }
+  puts "ungated leaves of $domain: [llength $leaves] in [llength $clusters] clusters"
+}
+
+# A trunk edge runs on a path of straight pieces: of the L-shaped paths
+# and the Z-shaped ones whose middle piece lies on the line of either end
+# or just beside a macro, the shortest of those that cross the fewest
+# microns of macro. A path over an SRAM would leave its piece unbuffered
+# for the macro's whole width.
+proc crossing {a b} {
+  lassign $a x0 y0
+  lassign $b x1 y1
+  set total 0
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$y0 == $y1} {
+      if {$y0 <= $by0 || $y0 >= $by1} continue
+      set total [expr {$total + max(0, min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0))}]
+    } else {
+      if {$x0 <= $bx0 || $x0 >= $bx1} continue
+      set total [expr {$total + max(0, min(max($y0, $y1), $by1) - max(min($y0, $y1), $by0))}]
+    }
+  }
+  return $total
+}
+proc path_length {path} {
+  set length 0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+proc trunk_path {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set levels_y [list $y0 $y1]
+  set levels_x [list $x0 $x1]
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    lappend levels_y [expr {$by0 - $::trunk_grain}] [expr {$by1 + $::trunk_grain}]
+    lappend levels_x [expr {$bx0 - $::trunk_grain}] [expr {$bx1 + $::trunk_grain}]
+  }
+  set candidates {}
+  foreach y $levels_y {
+    lappend candidates [list $from [list $x0 $y] [list $x1 $y] $to]
+  }
+  foreach x $levels_x {
+    lappend candidates [list $from [list $x $y0] [list $x $y1] $to]
+  }
+  set best ""
+  foreach path $candidates {
+    set crossed 0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+      set crossed [expr {$crossed + [crossing $a $b]}]
+    }
+    set cost [list $crossed [path_length $path]]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0]
+        || ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])} {
+      set best [list $cost $path]
+    }
+  }
+  lindex $best 1
+}
+proc trunk_point {path t} {
+  # The point at distance t from the path's start.
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set piece [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$t <= $piece} {
+      lassign $a x y
+      set dx [expr {[lindex $b 0] - $x}]
+      set dy [expr {[lindex $b 1] - $y}]
+      if {$piece == 0} {
+        return $a
+      }
+      return [list [expr {round($x + $dx * $t / double($piece))}] [expr {round($y + $dy * $t / double($piece))}]]
+    }
+    set t [expr {$t - $piece}]
+  }
+  lindex $path end
+}
+proc in_macro {point} {
+  lassign $point x y
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc trunk_buffer {point loads} {
+  set master [$::db findMaster $::trunk_cell]
+  set name trunk_$::trunk_count
+  incr ::trunk_count
+  set buffer [odb::dbInst_create $::block $master clkbuf_$name]
+  set net [odb::dbNet_create $::block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach load $loads {
+    $load connect $net
+  }
+  lassign $point x y
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+# A stub is the loads that one trunk net reaches below a point and the
+# wire they hang on there, each load counted as the wire of its input.
+proc trunk_edge {from to stub} {
+  lassign $stub loads wire
+  set path [trunk_path $from $to]
+  set length [path_length $path]
+  set position 0
+  while {$position + $::trunk_step - $wire < $length} {
+    set t [expr {$position + $::trunk_step - $wire}]
+    if {[in_macro [trunk_point $path $t]]} {
+      set back $t
+      while {$back > $position && [in_macro [trunk_point $path $back]]} {
+        set back [expr {$back - $::trunk_grain}]
+      }
+      if {$back > $position} {
+        set t $back
+      } else {
+        while {$t < $length && [in_macro [trunk_point $path $t]]} {
+          set t [expr {$t + $::trunk_grain}]
+        }
+        if {$t >= $length} break
+      }
+    }
+    set loads [list [trunk_buffer [trunk_point $path $t] $loads]]
+    set wire $::trunk_load
+    set position $t
+  }
+  list $loads [expr {$wire + $length - $position}]
+}
+proc trunk_node {node} {
+  # Buffers the trunk below a node and returns the node's stub.
+  set point [list [dict get $node x] [dict get $node y]]
+  if {[dict exists $node load]} {
+    return [list [list [dict get $node load]] $::trunk_load]
+  }
+  set stubs {}
+  foreach child [dict get $node kids] {
+    set child_point [list [dict get $child x] [dict get $child y]]
+    lappend stubs [trunk_edge $child_point $point [trunk_node $child]]
+  }
+  while {[tcl::mathop::+ {*}[lmap stub $stubs { lindex $stub 1 }]] > $::trunk_step} {
+    set longest ""
+    for {set i 0} {$i < [llength $stubs]} {incr i} {
+      if {[lindex $stubs $i 1] > $::trunk_load && ($longest eq "" || [lindex $stubs $i 1] > [lindex $stubs $longest 1])} {
+        set longest $i
+      }
+    }
+    if {$longest eq ""} break
+    lset stubs $longest [list [list [trunk_buffer $point [lindex $stubs $longest 0]]] $::trunk_load]
+  }
+  list [concat {*}[lmap stub $stubs { lindex $stub 0 }]] [tcl::mathop::+ {*}[lmap stub $stubs { lindex $stub 1 }]]
+}
+proc merge_point {source a b} {
+  set point {}
+  foreach axis {x y} i {0 1} {
+    set s [lindex $source $i]
+    set da [expr {[dict get $a $axis] - $s}]
+    set db [expr {[dict get $b $axis] - $s}]
+    if {$da * $db <= 0} {
+      lappend point $s
+    } elseif {$da > 0} {
+      lappend point [expr {$s + min($da, $db)}]
+    } else {
+      lappend point [expr {$s + max($da, $db)}]
+    }
+  }
+  # A merge point on a macro moves out of it toward the source, by the
+  # shorter way; it stays on a shortest path to both nodes.
+  lassign $point x y
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {!($x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1)} continue
+    set moves {}
+    lassign $source sx sy
+    if {$sx <= $bx0} { lappend moves [list [expr {$bx0 - $::trunk_grain}] $y] }
+    if {$sx >= $bx1} { lappend moves [list [expr {$bx1 + $::trunk_grain}] $y] }
+    if {$sy <= $by0} { lappend moves [list $x [expr {$by0 - $::trunk_grain}]] }
+    if {$sy >= $by1} { lappend moves [list $x [expr {$by1 + $::trunk_grain}]] }
+    set best ""
+    foreach move $moves {
+      set distance [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $move]
+      }
+    }
+    if {$best ne ""} {
+      set point [lindex $best 1]
+    }
+    break
+  }
+  return $point
+}
+if {[dict size $trunk_roots]} {
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set trunk_step [expr {round([setting TRUNK_STEP 350] * [$block getDbUnitsPerMicron])}]
+  set trunk_cell sky130_fd_sc_hd__[setting TRUNK_CELL clkbuf_8]
+  if {![string match *clkbuf_* $trunk_cell]} {
+    error "a trunk is built of buffers, not $trunk_cell"
+  }
+  set trunk_grain [expr {5 * [$block getDbUnitsPerMicron]}]
+  # A load counts as the wire of its input's capacitance, at the clock
+  # layer's capacitance per micron.
+  set rc [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl r]
+  set rules [read $rc]
+  close $rc
+  if {![regexp -line {^set_wire_rc -clock -layer (\S+)} $rules -> clock_layer]
+      || ![regexp -line "^set_layer_rc -layer $clock_layer -capacitance (\\S+)" $rules -> clock_wire_pf]} {
+    error "no clock layer capacitance in the platform's RC rules"
+  }
+  set trunk_load [expr {round([get_property [lindex [get_lib_pins */$trunk_cell/A] 0] capacitance] / $clock_wire_pf \
+    * [$block getDbUnitsPerMicron])}]
+  set trunk_count 0
+  dict for {domain roots} $trunk_roots {
+    lassign [dict get $trunk_sources $domain] feed source
+    set nodes [lmap root $roots { dict create x [lindex $root 0] y [lindex $root 1] load [lindex $root 2] }]
+    # Greedy arborescence: the two nodes whose merge point lies farthest
+    # from the source meet there, until one node is left.
+    while {[llength $nodes] > 1} {
+      set best ""
+      for {set i 0} {$i < [llength $nodes]} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $nodes]} {incr j} {
+          set point [merge_point $source [lindex $nodes $i] [lindex $nodes $j]]
+          set distance [expr {abs([lindex $point 0] - [lindex $source 0]) + abs([lindex $point 1] - [lindex $source 1])}]
+          if {$best eq "" || $distance > [lindex $best 0]} {
+            set best [list $distance $i $j $point]
+          }
+        }
+      }
+      lassign $best distance i j point
+      set merged [dict create x [lindex $point 0] y [lindex $point 1] kids [list [lindex $nodes $i] [lindex $nodes $j]]]
+      set nodes [lreplace [lreplace $nodes $j $j] $i $i $merged]
+    }
+    set top [lindex $nodes 0]
+    set stub [trunk_edge [list [dict get $top x] [dict get $top y]] $source [trunk_node $top]]
+    set first [trunk_buffer $source [lindex $stub 0]]
+    $first connect $feed
+    dict set trunk_tops $domain [[[$first getInst] findITerm X] getNet]
+    puts "trunk of $domain: $trunk_count [string range $trunk_cell 17 end] to [llength $roots] leaves"
+  }
+}
 detailed_placement
 unset_dont_use $clock_only_cells
 clock_tree_synthesis -clk_nets [dict keys $north_nets] -buf_list $tree_cells -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -333,26 +754,63 @@ read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# Balance between the clocks
+# Tree cells larger than their loads need
 #
-# cfg_clk has a tenth of the sinks and comes out earlier, so its root gets
-# a chain of buffers until the mean arrivals at the slow corner agree.
-proc delay_root {clock} {
-  set port [$::block findBTerm $clock]
-  set location [list [ord::dbu_to_microns [[$port getBBox] xMin]] [ord::dbu_to_microns [[$::block getCoreArea] yMin]]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [[$port getNet] getName] \
-    -buffer_name ${clock}_delay -net_name ${clock}_delay -location $location
+# With DOWNSIZE set, every clkbuf_16, clkbuf_8 and clkinv_8 of the trees
+# becomes the next smaller cell of its kind where, at the slow corner, the
+# slew stays within 200 ps at every register clock pin it drives and
+# within 300 ps at every tree cell's input, or no worse than it was, and
+# its output comes at most 20 ps later. The tree builder sizes its cells
+# for the balance it builds; on release 3.1 the clock trees' cells draw
+# 2.1 mW of internal power, half of it in cells of drive 8 and 16 (run
+# r45), and a clkbuf_16 takes twice a clkbuf_8's internal energy. The
+# registers' worst slew at the slow corner was 200 ps before (run r48),
+# 126 ps at the typical corner by sign-off against its limit of 150 ps,
+# and 95% of the tree cells' inputs were within 300 ps. Without the bound
+# on the output, 213 cells became smaller and core_clk's mean came 0.6 ns
+# later, most of it on the trunks' long wires. Two passes, so that a cell
+# whose loads lost drive first is taken again.
+if {[setting DOWNSIZE 0]} {
+  set smaller [dict create sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4]
+  proc load_slews {inst} {
+    # The worst slew over the limit's share at the cell's loads
+    set output [[$inst findITerm [expr {[string match *clkinv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+    set worst 0.0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      set limit [expr {[[$load getMaster] isSequential] && ![string match *lclkp* [[$load getMaster] getName]] ? 0.200 : 0.300}]
+      set worst [expr {max($worst, [get_property $pin slew_max] / $limit)}]
+    }
+    return $worst
+  }
+  set swapped 0
+  foreach pass {1 2} {
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $smaller $master]} continue
+      set output [[$inst findITerm [expr {[string match *clkinv* $master] ? "Y" : "X"}]] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      set pin [get_pins [$inst getName]/[expr {[string match *clkinv* $master] ? "Y" : "X"}]]
+      set before [load_slews $inst]
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      replace_cell [get_cells [$inst getName]] [dict get $smaller $master]
+      set after [load_slews $inst]
+      set shift [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) - $arrival}]
+      if {($after > 1.0 && $after > $before) || $shift > 0.020} {
+        replace_cell [get_cells [$inst getName]] $master
+      } else {
+        incr swapped
+      }
+    }
+  }
   estimate_parasitics -placement
+  puts [format "tree cells made smaller: %d, means core_clk %.3f ns, cfg_clk %.3f ns" $swapped \
+    [mean_clock_arrival core_clk slow] [mean_clock_arrival cfg_clk slow]]
 }
-#
-# With BALANCE_NEAREST set, a chain ends where the means lie nearest: a
-# buffer that leaves the gap wider than it found it is taken out again.
-# A clkbuf_8 at the port moved cfg_clk's mean by about 0.17 ns in release
-# 3.1, far more than the 50 ps that the clocks may lie apart, so each
-# buffer of the chain then becomes a clkbuf_4 or a clkbuf_16 where that
-# narrows the gap. Each step is legalized before it is measured, since
-# legalizing the stacked chain moved cfg_clk by 29 ps (run r44).
-set nearest [setting BALANCE_NEAREST 0]
+
 proc take_back {net_name} {
   # insert_buffer puts a buffer on a port's net at its loads, and on any
   # other net at its driver. A buffer at a port's loads is removed by
@@ -391,6 +849,141 @@ proc take_back {net_name} {
   }
   estimate_parasitics -placement
 }
+proc mean_arrival {clocks} {
+  set sum 0.0
+  foreach iterm $clocks {
+    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $clocks]}
+}
+
+# Trunks of ungated registers against the clock
+#
+# Each trunk is balanced from its top down: a trunk cell, cluster cell or
+# leaf whose latest leaf below lies short of core_clk's mean (theirs
+# included) gets a TRUNK_DELAY_CELL (clkbuf_4 unless set) at its head,
+# shared by all below it, while each brings that leaf nearer the mean; then
+# each cell below it is taken the same way. The leaves beside the source
+# would otherwise lead those across the die by the trunk's depth: a trunk
+# balanced on its leaves' mean alone left 1.7 ns between them at the slow
+# corner, and sign-off's port skew check failed (run r48).
+proc trunk_leaves {inst} {
+  if {[lsearch -exact $::all_leaves $inst] >= 0} {
+    return [list $inst]
+  }
+  set leaves {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend leaves {*}[trunk_leaves [$iterm getInst]]
+    }
+  }
+  return $leaves
+}
+proc leaf_mean {leaf} {
+  set registers {}
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend registers $iterm
+    }
+  }
+  mean_arrival $registers
+}
+proc latest_leaf {leaves} {
+  tcl::mathfunc::max {*}[lmap leaf $leaves { leaf_mean $leaf }]
+}
+proc delay_head {inst} {
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set name trunk_delay_$::trunk_delays
+  incr ::trunk_delays
+  set buffer [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__[setting TRUNK_DELAY_CELL clkbuf_4]] clkbuf_$name]
+  set head [odb::dbNet_create $::block clknet_$name]
+  $head setSigType CLOCK
+  $input disconnect
+  $input connect $head
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $head
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  return $buffer
+}
+proc undo_head {inst buffer} {
+  set input [$inst findITerm A]
+  set net [[$buffer findITerm A] getNet]
+  set head [$input getNet]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $head
+  $input connect $net
+  incr ::trunk_delays -1
+  estimate_parasitics -placement
+}
+proc balance_trunk {inst} {
+  set leaves [trunk_leaves $inst]
+  while {1} {
+    set late [latest_leaf $leaves]
+    set target [mean_clock_arrival core_clk slow]
+    if {$target - $late < 0.05} break
+    set buffer [delay_head $inst]
+    set next [latest_leaf $leaves]
+    if {$next - $target > $target - $late} {
+      undo_head $inst $buffer
+      break
+    }
+  }
+  if {[lsearch -exact $::all_leaves $inst] < 0} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        balance_trunk [$iterm getInst]
+      }
+    }
+  }
+}
+if {[info exists trunk_tops]} {
+  set trunk_delays 0
+  set all_leaves [concat {*}[dict values $ungated_leaves]]
+  dict for {domain top} $trunk_tops {
+    set first ""
+    foreach iterm [$top getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set first [$iterm getInst]
+      }
+    }
+    balance_trunk $first
+    set means [lmap leaf [dict get $ungated_leaves $domain] { leaf_mean $leaf }]
+    puts [format "trunk of %s: %d delay cells, leaves' means %.3f to %.3f ns against core_clk's %.3f ns" \
+      $domain $trunk_delays [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [mean_clock_arrival core_clk slow]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Balance between the clocks
+#
+# cfg_clk has a tenth of the sinks and comes out earlier, so its root gets
+# a chain of buffers until the mean arrivals at the slow corner agree.
+proc delay_root {clock} {
+  set port [$::block findBTerm $clock]
+  set location [list [ord::dbu_to_microns [[$port getBBox] xMin]] [ord::dbu_to_microns [[$::block getCoreArea] yMin]]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [[$port getNet] getName] \
+    -buffer_name ${clock}_delay -net_name ${clock}_delay -location $location
+  estimate_parasitics -placement
+}
+#
+# With BALANCE_NEAREST set, a chain ends where the means lie nearest: a
+# buffer that leaves the gap wider than it found it is taken out again.
+# A clkbuf_8 at the port moved cfg_clk's mean by about 0.17 ns in release
+# 3.1, far more than the 50 ps that the clocks may lie apart, so each
+# buffer of the chain then becomes a clkbuf_4 or a clkbuf_16 where that
+# narrows the gap. Each step is legalized before it is measured, since
+# legalizing the stacked chain moved cfg_clk by 29 ps (run r44).
+#
+# With BALANCE_FINE set as well, the chain stops short of the crossing, so
+# that the gap left is one the early clock still leads by and the cells
+# tried in place of the chain's can close it: on a chain that crossed by
+# 95 ps, they left the clocks 100 ps apart.
+set nearest [setting BALANCE_NEAREST 0]
 set latency [dict create core_clk [mean_clock_arrival core_clk slow] cfg_clk [mean_clock_arrival cfg_clk slow]]
 set early [expr {[dict get $latency cfg_clk] < [dict get $latency core_clk] ? "cfg_clk" : "core_clk"}]
 set late [expr {$early eq "cfg_clk" ? "core_clk" : "cfg_clk"}]
@@ -412,10 +1005,11 @@ if {!$nearest} {
     expr {[mean_clock_arrival $::late slow] - [mean_clock_arrival $::early slow]}
   }
   set gap [legal_gap]
+  set fine [setting BALANCE_FINE 0]
   for {set count 0} {$count < 40 && $gap > 0} {incr count} {
     delay_root $early
     set next [legal_gap]
-    if {abs($next) > abs($gap)} {
+    if {abs($next) > abs($gap) || ($fine && $next < 0)} {
       take_back [[[$block findBTerm $early] getNet] getName]
       set gap [legal_gap]
       break
@@ -458,13 +1052,6 @@ puts [format "after legalizing: core_clk %.3f ns, cfg_clk %.3f ns" [mean_clock_a
 # core_clk's than it found it is taken out again, and a clkbuf_4 and a
 # clkbuf_16 are each tried in its place; the one that brings the mean
 # nearest is kept, if any brings it nearer.
-proc mean_arrival {clocks} {
-  set sum 0.0
-  foreach iterm $clocks {
-    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
-  }
-  expr {$sum / [llength $clocks]}
-}
 set target [mean_clock_arrival core_clk slow]
 dict for {name clocks} $north_nets {
   set step 0.0

@@ -253,18 +253,21 @@ $(V3_TREE_LIB_STAMP): $(V3_BUDGET_STAMP)
 
 # Clock tree and routing
 # Release 3.1 takes the registers beyond the distance from core_clk's port
-# within which 90% of them lie off the main tree, and balances its chains
-# to the nearest mean (layout3/cts.tcl); release 3.0 is built as released.
+# within which 90% of them lie off the main tree, feeds core_clk's ungated
+# leaves from a trunk of their own, makes tree cells smaller where their
+# loads allow, and balances its chains to the nearest mean in fine steps
+# (layout3/cts.tcl); release 3.0 is built as released.
 V3_FAR_SHARE := $(if $(filter v31,$(V3_RTL_SET)),0.90)
-V3_CTS_HASH := $(call hash,layout3/cts.tcl layout21/tree_nets.tcl layout2/budget.tcl $(V3_CALIBRATION),$(V3_KEY2) $(V3_TREE_LIB_HASH) $(V3_TREE_CELLS)$(if $(V3_FAR_SHARE), far-$(V3_FAR_SHARE)))
+V3_TREE_SETTINGS := $(if $(V3_FAR_SHARE),BALANCE_NEAREST=1 BALANCE_FINE=1 UNGATED_TRUNKS=core_clk DOWNSIZE=1,BALANCE_NEAREST=0)
+V3_CTS_HASH := $(call hash,layout3/cts.tcl layout21/tree_nets.tcl layout2/budget.tcl $(V3_CALIBRATION),$(V3_KEY2) $(V3_TREE_LIB_HASH) $(V3_TREE_CELLS)$(if $(V3_FAR_SHARE), far-$(V3_FAR_SHARE)) $(V3_TREE_SETTINGS))
 V3_CTS_STAMP := $(call v3r_stamp,8_cts,$(V3_CTS_HASH),$(V3_PNR_DIR)/8_driver_plan.tsv)
 V3_ROUTE_HASH := $(call hash,layout21/route.tcl layout21/pin_access.tcl layout2/budget.tcl,$(V3_CTS_HASH))
 V3_ROUTE_STAMP := $(call v3r_stamp,9_route,$(V3_ROUTE_HASH))
 
 $(V3_CTS_STAMP): $(V3_PLACE_STAMP) $(V3_TREE_LIB_STAMP)
 	$(call v3r_stage,layout3/cts.tcl,8_cts,$(V3_PNR_DIR)/7_place.odb,LIB_DIR=$(V3_TREE_LIB) CTS_CELLS="$(V3_TREE_CELLS)" \
-	  FAR_REGISTER_SHARE=$(V3_FAR_SHARE) BALANCE_NEAREST=$(if $(V3_FAR_SHARE),1,0))
-	grep -E '^(clock drivers|mean clock arrival|tree nets|north registers|far registers|balance between)' $(V3_LOGS)/8_cts.log
+	  FAR_REGISTER_SHARE=$(V3_FAR_SHARE) $(V3_TREE_SETTINGS))
+	grep -E '^(clock drivers|mean clock arrival|tree nets|north registers|far registers|balance between|ungated registers|trunk of)' $(V3_LOGS)/8_cts.log
 	touch $@
 
 $(V3_ROUTE_STAMP): $(V3_CTS_STAMP)
@@ -416,8 +419,8 @@ $(V3_ANT_STAMP): $(V3_EM_STAMP)
 # antenna stage lays the rows again. Then every driver still below its plan
 # gets its planned cut count, not the bar's, where no other net must give
 # way. A driver that finds no room is routed again behind a blockage on its
-# old first via, and the same fix follows for every driver, with no net
-# giving way. A driver that still finds no room stops the flow.
+# old first via or contact, and the same fix follows for every driver, with
+# no net giving way. A driver that still finds no room stops the flow.
 # $(call v3_last_fix,stage,database and DEF in,more options): every
 # driver below its plan gets its planned cuts where no other net gives way
 define v3_last_fix
@@ -451,14 +454,14 @@ $(eval $(call v3r_round,5,$(V3_PNR_DIR)/12_antenna.odb,$(V3_ANT_HASH),$(V3_ANT_S
 # where its own net's met1 stands close, and is then routed again and left
 # with fewer cuts (run r38, clkbuf_north_1 of release 3.1).
 V3_LAST_LIST := $(if $(V3_MENDED),--below-plan-only)
-V3_LAST_HASH := $(call hash,scripts/check_driver_cuts.py $(V3_FIX_TOOLS),$(V3_ROUND5_HASH)$(V3_LAST_LIST))
+V3_LAST_HASH := $(call hash,scripts/check_driver_cuts.py $(V3_FIX_TOOLS),$(V3_ROUND5_HASH)$(V3_LAST_LIST) retry-mcon)
 V3_LAST_STAMP := $(call v3r_stamp,12_last_cuts,$(V3_LAST_HASH),$(V3_PNR_DIR)/12_last_cuts.txt)
 
 $(V3_LAST_STAMP): $(V3_ROUND5_STAMP)
 	@rm -f $(V3_PNR_DIR)/.stamp-12_last_cuts-*
 	$(call v3_last_fix,12_last_a,$(V3_PNR_DIR)/11_round5,--unfixed $(V3_PNR_DIR)/12_last_a_unfixed.txt)
 	if [ -s $(V3_PNR_DIR)/12_last_a_unfixed.txt ]; then \
-	  $(V3_TREE_ENV) DESIGN_DB=$(V3_PNR_DIR)/12_last_a.odb DISPLACED= RETRY=$(V3_PNR_DIR)/12_last_a_unfixed.txt \
+	  $(V3_TREE_ENV) DESIGN_DB=$(V3_PNR_DIR)/12_last_a.odb DISPLACED= RETRY=$(V3_PNR_DIR)/12_last_a_unfixed.txt RETRY_MCON=1 \
 	    STAGE=12_last_b $(PNR) layout21/reroute.tcl > $(V3_LOGS)/12_last_b.log 2>&1 || { tail -40 $(V3_LOGS)/12_last_b.log; exit 1; }; \
 	  grep -E '^(reroute|antenna round)' $(V3_LOGS)/12_last_b.log; \
 	else \
