@@ -419,8 +419,11 @@ $(V3_ANT_STAMP): $(V3_EM_STAMP)
 # antenna stage lays the rows again. Then every driver still below its plan
 # gets its planned cut count, not the bar's, where no other net must give
 # way. A driver that finds no room is routed again behind a blockage on its
-# old first via or contact, and the same fix follows for every driver, with
-# no net giving way. A driver that still finds no room stops the flow.
+# old first via or contact, the blockages are taken off again, and the same
+# fix follows for every driver, with no net giving way. A driver that still
+# finds no room stops the flow. Left in, the blockages of the one retry of
+# release 3.1's layout with smaller tree cells stood beside its driver's
+# new cuts, and sign-off's routing check failed on them (run r49).
 # $(call v3_last_fix,stage,database and DEF in,more options): every
 # driver below its plan gets its planned cuts where no other net gives way
 define v3_last_fix
@@ -454,7 +457,7 @@ $(eval $(call v3r_round,5,$(V3_PNR_DIR)/12_antenna.odb,$(V3_ANT_HASH),$(V3_ANT_S
 # where its own net's met1 stands close, and is then routed again and left
 # with fewer cuts (run r38, clkbuf_north_1 of release 3.1).
 V3_LAST_LIST := $(if $(V3_MENDED),--below-plan-only)
-V3_LAST_HASH := $(call hash,scripts/check_driver_cuts.py $(V3_FIX_TOOLS),$(V3_ROUND5_HASH)$(V3_LAST_LIST) retry-mcon)
+V3_LAST_HASH := $(call hash,scripts/check_driver_cuts.py layout21/reroute.tcl layout21/unblock.tcl $(V3_FIX_TOOLS),$(V3_ROUND5_HASH)$(V3_LAST_LIST) retry-mcon)
 V3_LAST_STAMP := $(call v3r_stamp,12_last_cuts,$(V3_LAST_HASH),$(V3_PNR_DIR)/12_last_cuts.txt)
 
 $(V3_LAST_STAMP): $(V3_ROUND5_STAMP)
@@ -464,10 +467,13 @@ $(V3_LAST_STAMP): $(V3_ROUND5_STAMP)
 	  $(V3_TREE_ENV) DESIGN_DB=$(V3_PNR_DIR)/12_last_a.odb DISPLACED= RETRY=$(V3_PNR_DIR)/12_last_a_unfixed.txt RETRY_MCON=1 \
 	    STAGE=12_last_b $(PNR) layout21/reroute.tcl > $(V3_LOGS)/12_last_b.log 2>&1 || { tail -40 $(V3_LOGS)/12_last_b.log; exit 1; }; \
 	  grep -E '^(reroute|antenna round)' $(V3_LOGS)/12_last_b.log; \
+	  $(V3_TREE_ENV) DESIGN_DB=$(V3_PNR_DIR)/12_last_b.odb DB_OUT=$(V3_PNR_DIR)/12_last_c.odb DEF_OUT=$(V3_PNR_DIR)/12_last_c.def \
+	    $(PNR) layout21/unblock.tcl > $(V3_LOGS)/12_last_c.log 2>&1 || { tail -40 $(V3_LOGS)/12_last_c.log; exit 1; }; \
+	  grep -E '^pin access: ' $(V3_LOGS)/12_last_c.log; \
 	else \
-	  cp $(V3_PNR_DIR)/12_last_a.odb $(V3_PNR_DIR)/12_last_b.odb; cp $(V3_PNR_DIR)/12_last_a.def $(V3_PNR_DIR)/12_last_b.def; \
+	  cp $(V3_PNR_DIR)/12_last_a.odb $(V3_PNR_DIR)/12_last_c.odb; cp $(V3_PNR_DIR)/12_last_a.def $(V3_PNR_DIR)/12_last_c.def; \
 	fi
-	$(call v3_last_fix,12_last_cuts,$(V3_PNR_DIR)/12_last_b,)
+	$(call v3_last_fix,12_last_cuts,$(V3_PNR_DIR)/12_last_c,)
 	! grep -E '^EM: NOT FIXED' $(V3_LOGS)/12_last_cuts_edit.log
 	$(V3_DRIVER_CUTS) --def $(V3_PNR_DIR)/12_last_cuts.def --report $(V3_PNR_DIR)/12_last_cuts.txt | tail -2
 	touch $@
