@@ -670,7 +670,7 @@ faults of the tile start mended. Both are new netlists and layouts by
 release 3.0's flow on release 1.3's abstract, so each drops in where
 release 2.1 or 3.0 stood: the die, the ports, their pin shapes and their
 order are release 1.3's, and sign-off's frozen check holds them (runs r40
-and r45).
+and r50).
 ``make handoff`` writes their views into ``build/handoff_2.2`` and
 ``build/handoff_3.1``, with the same files and manifest as the other
 releases. Release 2.2's views and hand-off SDC are timed at 12.0 ns, and
@@ -697,52 +697,53 @@ access that answers SLVERR once IDLE reads 1 again.
 Timing
 ------
 
-From the whole sign-offs of runs r40 (release 2.2) and r45 (release
+From the whole sign-offs of runs r40 (release 2.2) and r50 (release
 3.1), at the slow corner unless noted:
 
 ======================= ============ ============ ============ ============
 Figure                  Release 2.1  Release 2.2  Release 3.0  Release 3.1
 ======================= ============ ============ ============ ============
-core_clk mean arrival   3.92 ns      3.81 ns      4.08 ns      3.81 ns
-cfg_clk mean arrival    3.90 ns      3.85 ns      4.07 ns      3.81 ns
-core_clk, tt / ff       2.15 / 1.44  2.09 / 1.39  2.24 / 1.49  2.09 / 1.39
-setup                   +0.410 ns    +0.812 ns    +0.294 ns    +0.330 ns
-hold, ff                +0.099 ns    +0.116 ns    +0.109 ns    +0.107 ns
-port skew, core_clk     0.144 ns     0.100 ns     0.257 ns     0.268 ns
+core_clk mean arrival   3.92 ns      3.81 ns      4.08 ns      3.92 ns
+cfg_clk mean arrival    3.90 ns      3.85 ns      4.07 ns      3.88 ns
+core_clk, tt / ff       2.15 / 1.44  2.09 / 1.39  2.24 / 1.49  2.14 / 1.42
+setup                   +0.410 ns    +0.812 ns    +0.294 ns    +0.135 ns
+hold, ff                +0.099 ns    +0.116 ns    +0.109 ns    +0.125 ns
+port skew, core_clk     0.144 ns     0.100 ns     0.257 ns     0.295 ns
 ======================= ============ ============ ============ ============
 
 Release 3.1 takes the registers farthest from the clock port, most of
 them the output's by the m_axis pins, off the main tree onto trees of
-their own ("coreg: specification", Clock tree of the grade). Against
-release 3.0, a chip balanced for its views needs about 0.27 ns less
-insertion delay on its side of the ports at the slow corner for release
-3.1 (0.15 ns less at tt, 0.10 ns less at ff), and release 2.2 arrives
-0.11 ns earlier than release 2.1. cfg_clk arrives 5 ps after core_clk at
-the slow corner and 3 ps after it at the fast one. Release 3.1's worst
-path is the same m_axis_tready cone as release 3.0's, 36 ps thicker.
+their own, feeds core_clk's ungated registers from a balanced trunk of
+their own, and takes tree cells a size smaller where their loads allow
+("coreg: specification", Clock tree of the grade). Against release 3.0, a
+chip balanced for its views needs about 0.16 ns less insertion delay on
+its side of the ports at the slow corner for release 3.1 (0.10 ns less at
+tt, 0.07 ns less at ff), and release 2.2 arrives 0.11 ns earlier than
+release 2.1. cfg_clk arrives 45 ps before core_clk at the slow corner and
+16 ps before it at the fast one. Release 3.1's worst path is the same
+m_axis_tready cone as release 3.0's, with 0.159 ns less to spare.
 Release 2.2's worst setup path runs from the core reset's
 synchronizer to the STATUS read data, a path between the clocks with 0.81
 ns to spare, and no port path has less.
 
 The mend adds one path between the clocks: the register file's table
-claim into the ingest's tile start, which keeps +1.888 ns at 10 ns and
+claim into the ingest's tile start, which keeps +0.943 ns at 10 ns and
 +3.216 ns at 12 ns at the slow corner (``make v31-paths``, ``make
 v22-paths``). The cfg reset clears the tile set after the edge at which
 the core copies it, and with the timer's clear arcs enabled that change
-reaches the seed copy 1.361 ns (release 3.1) and 1.563 ns (release 2.2)
+reaches the seed copy 1.511 ns (release 3.1) and 1.563 ns (release 2.2)
 after the hold bound at the fast corner.
 
 Power and electromigration
 --------------------------
 
 In sign-off's workload release 2.2 draws 103.1 mW (72.5 in the SRAMs,
-7.0 in the clock tree) and release 3.1 125.6 mW (87.0 and 9.15; the
-grade's aim for the clock tree is 9.0 mW, and release 3.1's first layout
-drew 8.99). The IR drop reads 0.038% and 0.046%. No wire or via is over
-its 100 C limit at its grade's clock: 86.2% and 89.2% at most, and every
-tree driver has its planned cuts (689 and 1,050 drivers). Every SRAM
-address and mask pin is under the macro's own 40 ps at the typical corner
-(worst 33.7 and 34.4 ps).
+7.0 in the clock tree) and release 3.1 124.9 mW (87.0 and 8.87, within
+the grade's aim of 9.0 mW for the clock tree). The IR drop reads 0.038%
+and 0.046%. No wire or via is over its 100 C limit at its grade's clock:
+86.2% and 88.9% at most, and every tree driver has its planned cuts (689
+and 1,039 drivers). Every SRAM address and mask pin is under the macro's
+own 40 ps at the typical corner (worst 33.7 and 33.8 ps).
 
 Latency and throughput
 ======================

@@ -1674,11 +1674,24 @@ groups' trees end where the means lie nearest, each step legalized
 before it is measured, and the chain at cfg_clk's port then has its
 buffers resized where that narrows the gap. The SRAM leaves are made
 after the groups' trees, and a tap that stands at the pin counts its
-wire from the tapped leaf against the driver's plan. The tree stage
-reads core_clk 3.714 ns and cfg_clk 3.701 ns, and the routed block 3.808
-ns and 3.813 ns (run r45). The groups' trees draw more clock power than
-the main tree gives back: 9.148 mW against the first layout's 8.990 mW,
-over the grade's aim of 9.0 mW, which ``signoff/pending`` lists.
+wire from the tapped leaf against the driver's plan.
+
+core_clk reaches 143 registers, the ingest's and the core reset's,
+through no clock gate. The tree builder balanced them to the gated trees
+with 38 cells on long wires at the clock's full rate, 0.54 mW of release
+3.1's clock power (run r48). Their 20 leaves are taken off after the tree
+is built, with the cells that served them alone, and hang instead in 6
+clusters of at most 6 leaves on a trunk of their own from the driver of
+the gates' clock net: a rectilinear Steiner arborescence of clkbuf_8 that
+keeps off the SRAMs, balanced from the top down with clkbuf_4 at the
+heads of early branches until each branch's latest leaf meets core_clk's
+mean. Every tree cell of drive 8 or 16 then becomes the next smaller cell
+of its kind where the slews at its loads stay within 200 ps at registers
+and 300 ps at tree cells at the slow corner and its output comes at most
+20 ps later (62 cells). The tree stage reads core_clk 3.783 ns and
+cfg_clk 3.786 ns, and the routed block 3.921 ns and 3.876 ns, with 8.873
+mW of clock power against the grade's aim of 9.0 mW (runs r49 and
+r50).
 
 Aims of the grade
 -----------------

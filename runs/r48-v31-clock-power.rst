@@ -122,12 +122,13 @@ At the tree stage, by the same estimate (run r45's tree: 9.44 mW, core_clk
   its root: 9.58 mW, and 9.54 mW built of inverters;
 * the tree builder given inverters only: 8.19 mW, but 568 ps of skew in
   the datapath tree and core_clk at 4.341 ns;
-* leaves aimed at a slew of 216, 232 and 240 ps at the registers
-  (``-max_sink_slew`` 0.27 to 0.30 with ``-load_ratio`` 1.0): 9.22, 8.88
-  and 8.86 mW, with the largest slew at a register 213 to 230 ps at the
-  slow corner, about 135 to 146 ps at the typical one against sign-off's
-  150 ps; 200 ps gave 9.88 mW, so the effect does not follow the aim;
-* ``-max_skew 0.1``: 10.1 mW; ``-no_timing``: 9.92 mW, core_clk 4.147 ns;
+* the tree builder's leaves aimed at a slew of 216, 232 and 240 ps at
+  the registers: 9.22, 8.88 and 8.86 mW, with the largest slew at a
+  register 213 to 230 ps at the slow corner, about 135 to 146 ps at the
+  typical one against sign-off's 150 ps; 200 ps gave 9.88 mW, so the
+  effect does not follow the aim;
+* the tree builder's skew bounded at 0.1 ns: 10.1 mW; the tree built
+  without regard to the data paths: 9.92 mW, core_clk 4.147 ns;
 * far shares of 0.93 and 0.94: 9.57 and 9.62 mW, core_clk 3.941 and 3.995
   ns;
 * the far groups under 16 registers (the reramp's 12) back on the main
@@ -142,10 +143,10 @@ layout above kept clkbuf_8 chains.
 Result
 ======
 
-No layout of this run meets both sign-off and the clock power aim. The
-ungated branch's 0.54 mW is the cost of balancing 143 registers at the
+Neither layout of this run meets both sign-off and the clock power aim.
+The ungated branch's 0.54 mW is the cost of balancing 143 registers at the
 full rate; a balanced trunk of their own saved 0.14 mW of it, and the
-datapath tree of both layouts drew about 0.1 mW more than run r45's. Release
-3.1 stays at run r45's layout (tag v3.1.1): 9.148 mW against the aim of
-9.0 mW, listed in ``signoff/pending``. The project's build was brought
-back to that layout after the run.
+datapath tree of both layouts drew about 0.1 mW more than run r45's. The
+project's build was brought back to run r45's layout (DEF 6e034ae7, whose
+EM gate's power check read 9.148 mW again, as run r45's sign-off did).
+Run r49 adds smaller tree cells to the balanced trunk.

@@ -174,6 +174,16 @@ r48-v31-clock-power          sign-off stopped --       --       --      --      
                              balanced trunk:
                              9.125 mW; taken
                              back
+r49-v31-smaller-tree-cells   sign-off stopped --       --       --      --                   --              --
+                             at its routing
+                             check (retry
+                             blockages left
+                             in the DEF)
+r50-v31-signoff              SIGNOFF PASS     +0.135   0        +0.125  --                   deck 0          574,534
+                             (--record):
+                             clock power
+                             8.873 mW
+r51-v31-release              --release PASS   +0.135   0        +0.125  --                   deck 0          574,534
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,

@@ -112,16 +112,16 @@ coreg_v22,synth_cells,36341
 coreg_v22,timed_endpoints,32319
 coreg_v22,wire_length_um,2.83647e+06
 coreg_v31,bench_line_cycles,272
-coreg_v31,cell_area_um2,585424
+coreg_v31,cell_area_um2,574534
 coreg_v31,core_area_um2,5.13902e+06
 coreg_v31,die_area_um2,5.23772e+06
 coreg_v31,excepted_endpoints,1600
 coreg_v31,exceptions,10
-coreg_v31,hold_slack_ns,0.107216
+coreg_v31,hold_slack_ns,0.125294
 coreg_v31,max_delays_ns,66
 coreg_v31,period_ns,10
-coreg_v31,power_mw,125.57
-coreg_v31,setup_slack_ns,0.329963
+coreg_v31,power_mw,124.904
+coreg_v31,setup_slack_ns,0.135328
 coreg_v31,synth_cells,39089
 coreg_v31,timed_endpoints,32782
-coreg_v31,wire_length_um,2.89577e+06
+coreg_v31,wire_length_um,2.9814e+06
