@@ -184,6 +184,15 @@ r50-v31-signoff              SIGNOFF PASS     +0.135   0        +0.125  --      
                              clock power
                              8.873 mW
 r51-v31-release              --release PASS   +0.135   0        +0.125  --                   deck 0          574,534
+r52-v31-make-signoff         make signoff     --       --       --      --                   deck 0          --
+                             (3.1 alone):
+                             record check
+                             failed (csv of
+                             r45), 45 min
+r53-v31-make-signoff         make signoff     --       --       --      --                   deck 0          --
+                             (3.1 alone):
+                             SIGNOFF PASS,
+                             49 min
 ============================ ================ ======== ======== ======= ==================== =============== ============
 
 Synthesis of the frozen RTL at TAPS = 8 (r05): 40,127 cells, 415,363 um2,
